@@ -1,0 +1,220 @@
+Fennel-LFE interface
+====================
+
+This document defines everything that can be observed at the ports and
+registers of ``fennel_lfe``. Numbers are binary32 unless stated, and a field
+``[h:l]`` counts bits from 0.
+
+Ports
+-----
+
+  ==================  ===  =====  ========  ====================================
+  port                dir  width  clock     function
+  ==================  ===  =====  ========  ====================================
+  ``clk``             in   1                core clock, 900 MHz
+  ``rst_n``           in   1                core reset, active low, asynchronous
+  ``s_axis_tdata``    in   64     clk       window beats
+  ``s_axis_tvalid``   in   1      clk
+  ``s_axis_tlast``    in   1      clk       last beat of a window
+  ``s_axis_tready``   out  1      clk
+  ``m_axis_tdata``    out  64     clk       result beats
+  ``m_axis_tvalid``   out  1      clk
+  ``m_axis_tlast``    out  1      clk       last beat of a result
+  ``m_axis_tready``   in   1      clk
+  ``ring_clk``        in   1                ring clock, 100 MHz
+  ``ring_rst_n``      in   1                ring reset, active low, asynchronous
+  ``ring_in_data``    in   8      ring_clk  frame bytes from the previous node
+  ``ring_in_valid``   in   1      ring_clk
+  ``ring_out_data``   out  8      ring_clk  frame bytes to the next node
+  ``ring_out_valid``  out  1      ring_clk
+  ``scan_en``         in   1                scan shift enable, 0 in operation
+  ``test_mode``       in   1                test mode, 0 in operation
+  ``scan_in``         in   8                scan chain inputs
+  ``scan_out``        out  8                scan chain outputs
+  ==================  ===  =====  ========  ====================================
+
+Both streams follow AXI4-Stream: a beat moves in a cycle where ``tvalid`` and
+``tready`` are both high, and a sender keeps ``tvalid`` and the data stable
+until then. ``s_axis_tready`` and every result output are driven from flops.
+
+Pin order
+~~~~~~~~~
+
+The stream pins sit on the north edge in the order of the stream switch's
+port list, from west to east: ``s_axis_tvalid``, ``s_axis_tready``,
+``s_axis_tdata[0]`` to ``s_axis_tdata[63]``, ``s_axis_tlast``, then
+``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata[0]`` to
+``m_axis_tdata[63]``, ``m_axis_tlast``. All other pins are on the south edge,
+with ``clk`` and ``rst_n`` at its centre.
+
+Windows
+-------
+
+A window is 22 beats. Beat 0 is the header, with the window tag in bits 31:0;
+bits 63:32 are ignored. Beats 1 to 21 hold the 81 pixels in raster order,
+four a beat, pixel 4(b-1)+l in bits 16l+15:16l of beat b. Pixel 80 is in
+bits 15:0 of beat 21 and the other three fields of that beat are ignored. A
+pixel is an unsigned count in units of 1/16 photon. ``tlast`` is high on beat
+21 and on no other beat.
+
+A window whose ``tlast`` comes before beat 21, or not on beat 21, is a length
+error. The engine takes beats up to and including the next ``tlast`` and
+answers with a length-error result. Until the first correctly framed window
+after a core reset, a length error is reported with status 0x09 and a tag of
+zero, because the header it would carry may be a pixel beat of a window cut
+by the reset.
+
+The engine holds two windows: one being fitted and one arriving. It accepts
+a header only when a bank is free, and once a window has started it accepts
+every beat up to its ``tlast``.
+
+Results
+-------
+
+Every window gets one result, in the order the windows arrived. A result is
+2 + 2m beats for m kept emitters, with ``tlast`` on the last.
+
+  ====  ========  ===============================================
+  beat  bits      field
+  ====  ========  ===============================================
+  0     31:0      tag
+  0     39:32     status
+  0     41:40     emitter count m
+  0     47:42     zero
+  0     55:48     iterations, the number of updates over all the
+                  window's fits, saturating at 255
+  0     63:56     zero
+  1     31:0      background b
+  1     63:32     log-likelihood LL of the reported model
+  2+2e  31:0      x of emitter e, in pixels from the centre of
+                  column 0
+  2+2e  63:32     y of emitter e
+  3+2e  31:0      intensity of emitter e, in photons
+  3+2e  63:32     zero
+  ====  ========  ===============================================
+
+Status
+~~~~~~
+
+  ======  ===================================================================
+  bits    meaning
+  ======  ===================================================================
+  3:0     0: fitted, m >= 1. 1: the one-emitter fit dropped its emitter,
+          m = 0. 2: the one-emitter fit failed (pivot or numeric fault),
+          m = 0. 8: length error, with the header's tag. 9: length error
+          after a core reset, tag not valid (zero). No other code is used.
+  4       a trial was rejected because it dropped an emitter
+  5       a trial was rejected because it failed
+  6       the reported fit reached its iteration limit without converging
+  7       zero
+  ======  ===================================================================
+
+For codes 1 and 2, beat 1 holds the starting background and an LL of +0. For
+codes 8 and 9, beat 1 is zero and the iteration count is zero.
+
+Reset notice
+~~~~~~~~~~~~
+
+After every core reset the first beat sent is a one-beat packet of all ones
+with ``tlast``. No result beat can be all ones, because bit 63 of a header
+is zero and the engine never produces the pattern 0xFFFFFFFF in a binary32
+field. A receiver discards any packet that ends with an all-ones beat: it is
+either the reset notice or a result that the reset cut short.
+
+Configuration ring
+------------------
+
+Frames
+~~~~~~
+
+A frame is exactly 12 bytes, sent in 12 consecutive cycles with
+``ring_in_valid`` high and followed by at least one cycle with it low. A run
+of valid bytes of any other length is not a frame: the node discards it and
+sends nothing for it.
+
+  ====  =====================================================================
+  byte  content
+  ====  =====================================================================
+  0     hop count, a signed byte
+  1     command: bit 0 is 1 for a write and 0 for a read; bit 7 is the
+        acknowledge; other bits are zero
+  2, 3  register address, low byte first
+  4-11  data, low byte first
+  ====  =====================================================================
+
+Every node sends every frame on, exactly 24 ``ring_clk`` cycles after it
+arrived, byte for byte. A frame that arrives with a hop count above zero
+leaves with the count less one, and one with a negative count leaves
+unchanged. A frame that arrives with a count of zero is addressed to this
+node. The node acts on it, sends it on with a count of -1 (0xFF) so that no
+later node acts on it, and sets the acknowledge bit if it took the frame or
+clears it if it refused it. A read that is taken leaves with the register's
+value in bytes 4 to 11. A refused frame leaves its data unchanged. The
+master sends frames with the acknowledge clear and retries refused ones.
+
+A node refuses a frame when the address is not in the register map, when a
+table access arrives while the engine is not idle, when the core is in reset,
+and when the core has not answered within 12 ``ring_clk`` cycles of the
+frame's end (it then answers no request until the core has answered the
+pending one).
+
+Registers
+~~~~~~~~~
+
+  =======  ============  ========  ==========================================
+  address  name          reset     fields
+  =======  ============  ========  ==========================================
+  0x0000   CONTROL       0x1       [0] hold
+  0x0001   STATUS        (read)    [0] idle: hold is set and no fit is
+                                   running; [1] the core holds a window
+  0x0002   LIMITS        see       [7:0] iteration limit for one emitter,
+                         right     [15:8] for two, [23:16] for three (10
+                                   each); [25:24] maximum number of emitters
+                                   (3). A limit of 0 acts as 1, and a
+                                   maximum of 0 acts as 1.
+  0x0003   TOLERANCE     see       [31:0] convergence tolerance in pixels
+                         right     (0.01, 0x3C23D70A); [63:32] likelihood
+                                   ratio threshold (20.0, 0x41A00000)
+  0x0004   FLOOR         see       [31:0] intensity floor in photons (10.0,
+                         right     0x41200000); [63:32] background minimum
+                                   in photons (0.25, 0x3E800000)
+  0x0005   GAIN          0x3F800   [31:0] gain of an added emitter's
+                         000       starting intensity (1.0)
+  0x1000-  TABLE         kept      the Gaussian table, word = address -
+  0x10FF                           0x1000
+  =======  ============  ========  ==========================================
+
+Unused fields read as zero and are ignored on write. STATUS ignores writes
+and takes them. A core reset returns every register but TABLE to its reset
+value.
+
+Hold and table access
+~~~~~~~~~~~~~~~~~~~~~
+
+While the hold bit is set, a fit in progress runs to its end and its result
+is sent, no new fit starts, and the input takes windows until both banks are
+full. The engine is idle when the hold bit is set and no fit is running.
+Table reads and writes are taken only while the engine is idle and refused
+otherwise. The hold bit is set by every core reset, so no fit starts until
+the master has restored the settings and clears it.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+* A setting written while a fit runs takes effect at the next window's start.
+  The window being fitted keeps the values copied at its start.
+* A table write and the evaluator's table reads never meet, because table
+  access is refused unless the engine is idle.
+* A core reset during a ring request: the request stays pending on the ring
+  side. The core answers it after the reset, against the reset values. If
+  the ring side has already refused the frame by time-out, the master
+  retries it.
+* A ring reset during a request: the core completes its side and the
+  acknowledge is dropped when the request falls. The frame itself is lost
+  with the ring node's contents. A write may therefore have been performed
+  although no acknowledge came back, and the master's retry repeats it.
+* Back-pressure on the result stream stops the sequencer before it starts
+  the next window, so results are never dropped. The input then fills both
+  banks and holds ``s_axis_tready`` low.
+* A core reset in the middle of a result: ``m_axis_tvalid`` falls with the
+  reset, and the reset notice follows.

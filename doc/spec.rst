@@ -1,0 +1,339 @@
+Fennel-LFE specification
+========================
+
+Fennel-LFE fits one, two or three Gaussian emitters over a shared background
+to a 9x9-pixel window by Poisson maximum-likelihood Gauss-Newton iterations.
+Windows arrive on a 64-bit AXI4-Stream and results leave on a second one. The
+localization microscopy processor holds eight copies of the engine, each
+configured over a daisy-chained register ring. The block is hardened flat on
+ASAP7 at 900 MHz with eight SRAM macros.
+
+What is visible at the ports and registers is defined in
+:doc:`interface`. The bit-exact arithmetic is defined in :doc:`arithmetic`.
+This document defines the fit, the units, the clocks and the floorplan.
+
+Fit procedure
+-------------
+
+Model
+~~~~~
+
+For the pixel at column i and row j (both 0 to 8, raster index k = 9j + i)
+the expected count is
+
+  mu_k = b + sum over emitters e of I_e gx_e(i) gy_e(j)
+
+The parameter vector p has n = 1 + 3m entries for m emitters, in this order:
+p[0] = b, then p[1+3e] = x_e, p[2+3e] = y_e, p[3+3e] = I_e for e = 0 to m-1.
+A fit has 4, 7 or 10 parameters. The data d_k is the raw pixel divided by 16
+(exact in binary32).
+
+Gaussian table
+~~~~~~~~~~~~~~
+
+The table holds 256 words of 64 bits and is loaded over the ring. For node
+q = 0 to 127 (at distance s_q = q/16 pixel), word 2q holds G_q in bits 31:0
+and the slope SG_q = G_(q+1) - G_q in bits 63:32, and word 2q+1 holds D_q and
+SD_q likewise. G is the pixel-integrated PSF at distance s, and D is its
+derivative with respect to s, so the table carries the calibrated PSF width.
+The engine never checks the contents.
+
+Factors
+~~~~~~~
+
+At the start of each pass the evaluator computes, for every emitter e and
+every column i, with ``x = p[1+3e]`` and ``I = p[3+3e]``:
+
+  ====  ===========================================
+  t     ``sub(i2f(i), x)``
+  u     ``mul(abs(t), 16.0)``
+  q     ``min(127, floor(u))`` (an integer)
+  f     ``sub(u, i2f(q))``
+  g     ``add(G_q, mul(f, SG_q))``
+  h     ``add(D_q, mul(f, SD_q))``
+  gd    ``gt(t, +0) ? neg(h) : h``
+  gx    ``g``
+  hx    ``mul(I, g)``
+  cx    ``mul(I, gd)``
+  ====  ===========================================
+
+and for every row j the same with ``y = p[2+3e]`` in place of x, keeping
+``gy = g`` and ``cy = mul(I, gd)``. The factor gd is the derivative of the
+factor with respect to the emitter's coordinate.
+
+Pixel vector
+~~~~~~~~~~~~
+
+For each pixel, in raster order, the evaluator forms
+
+  ============  =========================================================
+  a_e           ``mul(gx_e(i), gy_e(j))``
+  s_e           ``mul(hx_e(i), gy_e(j))``
+  dx_e          ``mul(cx_e(i), gy_e(j))``
+  dy_e          ``mul(gx_e(i), cy_e(j))``
+  mu            ``add(...add(add(b, s_0), s_1)..., s_(m-1))``
+  w, fault      ``rcp(mu)``
+  l, fault      ``ln(mu)``
+  r             ``sub(d, mu)``
+  term          ``sub(mul(d, l), mu)``
+  J             J[0] = 1.0, J[1+3e] = dx_e, J[2+3e] = dy_e, J[3+3e] = a_e
+  W             W[0] = w, W[p] = ``mul(w, J[p])`` for p >= 1
+  ============  =========================================================
+
+A fault from ``rcp`` or ``ln`` at any pixel marks the whole pass as faulted.
+The pass also finds the largest residual r over the window and its pixel,
+the first in raster order on a tie: the running maximum starts at pixel 0 and
+is replaced only when ``gt(r, max)``.
+
+Sums
+~~~~
+
+The E = (n+1)(n+2)/2 sums form the lower triangle of an (n+1) x (n+1)
+matrix A, of which row n and column n border the normal matrix:
+
+  ===================  ==========================================
+  entry (i, j), i >= j  sum over the 81 pixels of
+  ===================  ==========================================
+  i < n                ``mul(W[i], J[j])``, the normal matrix H
+  i = n, j < n         ``mul(W[j], r)``, the gradient g
+  i = n, j = n         ``mul(term, 1.0)``, the log-likelihood LL
+  ===================  ==========================================
+
+E is 15, 36 or 66. Every sum starts at +0 and adds the pixels' products in
+raster order with ``add``. The entries are numbered column by column: entry
+number 0 is (0,0), then (1,0) to (n,0), then (1,1) to (n,1), and so on, with
+(n,n) last. Entry number e is held by lane e mod LANES at register-file
+address e div LANES.
+
+Solve and update
+~~~~~~~~~~~~~~~~
+
+The solver factors A in place by right-looking Cholesky, with row n carried
+along so that it becomes the forward substitution. For k = 0 to n-1:
+
+1. If ``gt(A[k][k], +0)`` is false (this includes NaN), the fit fails.
+2. ``rk = div(1.0, sqrt(A[k][k]))``, one correctly rounded square root and
+   one correctly rounded reciprocal.
+3. ``L[i][k] = mul(A[i][k], rk)`` for i = k+1 to n. L[n][k] is y_k.
+4. ``A[i][j] = sub(A[i][j], mul(L[i][k], L[j][k]))`` for every j = k+1 to
+   n-1 and i = j to n. The corner entry (n,n) is not updated.
+
+Back substitution then gives the step delta. Let t_i = y_i for i < n. For k
+= n-1 down to 0: ``delta_k = mul(t_k, rk)``, then
+``t_i = sub(t_i, mul(L[k][i], delta_k))`` for i = 0 to k-1.
+
+The update is ``p[i] = add(p[i], delta_i)`` for every i, followed by the
+clamps, in this order:
+
+* background: ``b = gt(b, bg_min) ? b : bg_min``;
+* positions: ``v = gt(v, +0) ? v : +0``, then ``v = lt(v, 8.0) ? v : 8.0``,
+  for every x_e and y_e;
+* floor: emitter e is dropped when ``ge(I_e, floor)`` is false.
+
+The step has converged when ``le(abs(delta), tol)`` holds for the x and y
+step of every emitter.
+
+Starting values
+~~~~~~~~~~~~~~~
+
+While a window streams in, the window buffer forms the integer sum P of all
+81 raw pixels, the integer sum B of the 32 border pixels (row 0, row 8,
+column 0 and column 8), and the index of the brightest pixel (the first in
+raster order on a tie). The first emitter starts from:
+
+  ==========  ==============================================================
+  b           ``i2f(B)`` x 2^-9 (exact), then ``gt(b, bg_min) ? b : bg_min``
+  x, y        column and row of the brightest pixel
+  I           ``sub(i2f(P) x 2^-4, mul(81.0, b))``, then
+              ``ge(I, floor) ? I : floor``
+  ==========  ==============================================================
+
+An added emitter starts at the column and row of the largest residual of the
+last pass of the smaller model, with ``I = mul(residual, gain)`` raised to
+the floor in the same way. The other parameters are those of the smaller
+model.
+
+Model selection
+~~~~~~~~~~~~~~~
+
+The settings in force for a window are those copied from the configuration
+registers when its fit starts. A fit with m emitters runs iterations until
+the step has converged or the iteration limit for m emitters is reached. An
+iteration is one pass followed by one solve and update. After the last
+update, one more pass without a solve measures LL and the largest residual at
+the parameters that are reported. A fit ends early:
+
+* failed, on a non-positive or NaN pivot, or on a pass with a numeric fault;
+* dropped, when an update drops an emitter.
+
+The sequencer first fits one emitter. A failed or dropped one-emitter fit
+reports no emitters, with the starting background and an LL of +0. While the
+kept model has fewer emitters than the maximum, a trial with one more emitter
+is fitted. A trial that fails or drops is rejected, and the sequencer stops
+with the smaller model. Otherwise the trial is kept when
+``ge(mul(2.0, sub(LL_new, LL_kept)), threshold)`` holds, and trials go on.
+A trial that is not kept also ends the sequence.
+
+Units
+-----
+
+  ===========  ============================================================
+  unit         function
+  ===========  ============================================================
+  win_buf      stream input, framing and length errors, the window sums, two
+               raw pixel banks used ping-pong, pixel read port in binary32
+  psf_eval     factors from the Gaussian table, pixel vectors to the lanes,
+               largest residual, table access for the configuration
+  rcp_log      1/mu and ln mu, one result a cycle, latency 8
+  acc_lane     one multiplier and one adder over a share of the E sums,
+               held in its register file (LANES copies)
+  solver       read-out of the sums, Cholesky, substitutions, update,
+               clamps, floor and convergence, LL read-out
+  fit_seq      window and model sequencing, starting values, likelihood
+               test, result assembly
+  res_out      result stream, reset notice
+  ring_node    ring frames, hop count, acknowledge, fixed latency
+  cfg_regs     crossing into clk, configuration registers, table port
+  ===========  ============================================================
+
+Memories
+~~~~~~~~
+
+  =====================  ===================  ==================================
+  macro                  wrapper              use
+  =====================  ===================  ==================================
+  two fakeram_256x64     ``sram_256x64``      window banks, raw pixels four to a
+                                              word, words 0 to 20
+  one fakeram_256x64     ``sram_256x64``      Gaussian table
+  one fakeregfile_32x46  ``rf_32x46``         lane sums, bits 31:0; bits 45:32
+  per lane                                    are written as zero
+  one fakeram7_128x64    ``sram_128x64``      solver working matrix, two entries
+                                              to a word
+  =====================  ===================  ==================================
+
+Each wrapper holds the macro as ``u_macro`` and forces its enables low while
+``test_mode`` is high. Every read is registered before any logic uses it.
+
+Schedule
+~~~~~~~~
+
+The evaluator presents one pixel vector every P = max(4, ceil(E / LANES))
+cycles. During slot s (0 to P-1) of a pixel, lane l multiplies the operands of
+entry s x LANES + l, if that entry exists, and adds the product to the sum at
+address s of its register file. An entry comes back to its lane every P
+cycles, so the add, read and write-back loop closes in four cycles, with the
+adder's result forwarded to its input while the write is still in flight. The
+lanes never stall. The pixel vector is held in a double-buffered register
+that every lane reads.
+
+The latency of every unit is independent of the data, so an iteration at n
+parameters always takes the same number of cycles. The budget for LANES = 4:
+
+  ==============================  ================  ===================
+  step                            n = 4, P = 4      n = 10, P = 17
+  ==============================  ================  ===================
+  factors, two table reads each   36 + 20           108 + 20
+  pixel pass, 81 P                324               1,377
+  pipeline drain                  35                35
+  read-out, two entries a cycle   8                 33
+  Cholesky and substitutions      200               650
+  update and checks               20                20
+  total, against the bound        643 of 700        2,243 of 2,400
+  ==============================  ================  ===================
+
+With LANES = 3 a three-emitter pass alone takes 1,782 cycles and the bound is
+missed. LANES = 5 or 6 shortens it to 1,134 or 891 cycles.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (900 MHz) clocks everything but the ring node, which runs on
+``ring_clk`` (100 MHz, asynchronous). The only crossing is in ``cfg_regs``: a
+request is held in ring-domain registers and passed by a four-phase request
+and acknowledge handshake through ``sync_2ff`` synchronizers. Each side
+copies the other's held data into its own register in the first cycle that
+it sees the synchronized request or acknowledge. Resets clear only the
+request, acknowledge and state flops, never the held address, write data or
+read data.
+
+Each reset input is asynchronous and is synchronized by two flops in its own
+domain. All logic uses synchronous resets, because no ASAP7 scan flop has an
+asynchronous reset.
+
+A core reset alone drops the window being fitted and both banks, holds
+``s_axis_tready`` and ``m_axis_tvalid`` low, and returns the configuration
+registers to their defaults, with the hold bit set. The Gaussian table keeps
+its contents. Ring frames that need the core are refused while it is in
+reset. After the reset the result stream first sends the reset notice.
+
+A ring reset alone clears the ring node and holds ``ring_out_valid`` low. The
+core goes on fitting with its configuration. After the reset the node ignores
+its input until ``ring_in_valid`` has been low for a cycle.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1,
+and ``clk`` and ``ring_clk`` run at 100 MHz. Full scan uses 8 balanced
+chains. The ring-domain flops form one segment, joined to core flops by a
+lockup latch. ``test_mode`` holds every SRAM's enables low. Clock gates take
+``scan_en`` on their test-enable pin.
+
+Power and clock gating
+----------------------
+
+Each pipeline register group has a clock gate of its own (``cg_cell``),
+enabled by the valid bit of the stage that feeds it, so every gate and
+isolation enable comes straight from a flop. At least 90% of flops sit behind
+clock gates. The operands of the lanes' and the solver's multipliers and
+adders are forced to zero when no operation is scheduled, because the pixel
+register and the SRAM read data keep changing for other users.
+
+An idle engine (clock running, no windows) draws at most 15% of the full-load
+standard-cell power, and one at a quarter of the sustained window rate at
+most 40%. LVT is the base threshold and SLVT is used only on paths that need
+it, at most 32% of cells.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.6:1 with its long edge north, sized so that cells
+and macros fill 54% of the core after synthesis. Data flows from the
+north-west (stream in, window buffer) through the centre (evaluator over the
+lanes) to the east (solver, fit state) and back to the north-east (results).
+
+  ====================  ===========================================  ===========
+  object                place                                        orientation
+  ====================  ===========================================  ===========
+  window banks          stacked against the west edge, below a       MY, pins
+                        channel of about 10 um under the north edge  face east
+  Gaussian table        against the east edge, north half            R0, pins
+                                                                     face west
+  fit state             against the east edge, below the table       R0
+  lane register files   a row along the south edge, one under each   R0 or MY
+                        lane, port logic beside the pin face
+  evaluator, rcp_log    north centre
+  lanes                 a row across the south centre
+  ====================  ===========================================  ===========
+
+Input stream pins take the west half of the north edge and result pins the
+east half, on M5, in the order given in :doc:`interface`. Ring, scan and test
+pins, ``clk`` and ``rst_n`` take the south edge. Macros keep a halo for hold
+buffers and sit flush with the core edge, because rows narrower than 14 um
+beside a macro get no taps. Signals route on M1 to M7. The grid has M1 and M2
+rails, M5 and M6 straps, sparse M7 straps, and M8 and M9 straps that carry the
+supply pins. SRAM clock pins hang on the register tree.
+
+Timing budget
+-------------
+
+At the slow corner a register-to-register path has 1,111 ps less 30 ps of
+uncertainty, about 55 ps of 5% derate, and the flop's clock-to-output and
+setup, which leaves about 950 ps for logic and wire. An SRAM's typical-only
+view costs 10% derate on its 218 ps access, so its read data is registered
+before any logic, and its inputs come from flops placed at its pins. FP32
+multiplies take three stages and adds three. Division and square root share
+one radix-4 unit with at most 16 cycles from operands to rounded result. The
+reciprocal and logarithm are pipelined to one result a cycle. The streams
+have 450 ps outside the block each way, so every stream input is captured in
+a flop and every stream output comes from a flop. Ring ports have 5 ns each
+way at 100 MHz, and in ``shift`` every port has 5 ns.

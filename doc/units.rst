@@ -1,0 +1,234 @@
+Fennel-LFE unit boundaries
+==========================
+
+The units of ``fennel_lfe`` meet at the signals below. All of them are in the
+``clk`` domain unless marked, every unit has the ports ``clk``, ``rst_n``
+(synchronous, active low, from the top's synchronizer) and ``scan_en`` (to
+its clock gates' test enable), and units with an SRAM also take
+``test_mode``. A pulse is high for one cycle. Every control signal that
+crosses a unit boundary comes from a flop. Vectors of binary32 values are
+packed arrays, for example ``logic [9:0][31:0]``, element 0 first.
+
+Instances
+---------
+
+  =========================  ===========  ======================================
+  instance                   module       memory instance
+  =========================  ===========  ======================================
+  ``u_win_buf``              win_buf      ``u_bank0/u_macro``,
+                                          ``u_bank1/u_macro``
+  ``u_psf_eval``             psf_eval     ``u_table/u_macro``
+  ``u_psf_eval/u_rcp_log``   rcp_log
+  ``gen_lane[l].u_lane``     acc_lane     ``u_rf/u_macro``
+  ``u_solver``               solver       ``u_state/u_macro``
+  ``u_fit_seq``              fit_seq
+  ``u_res_out``              res_out
+  ``u_ring_node``            ring_node
+  ``u_cfg_regs``             cfg_regs
+  =========================  ===========  ======================================
+
+Shared modules: ``fp_add``, ``fp_mul`` (latency 3, one operation a cycle,
+ports ``in_valid``, ``a``, ``b``, ``out_valid``, ``y``), ``fp_divsqrt``
+(ports ``start``, ``op_sqrt``, ``a``, ``b``, ``busy``, ``done``, ``y``, at most
+16 cycles), the package ``fp_pkg`` (comparisons, ``f_abs``, ``f_neg``,
+``u2f_exact``, ``f_scale2``), ``cg_cell`` (``clk``, ``en``, ``test_en``,
+``gclk``), ``sync_2ff`` (``clk``, ``d``, ``q``) and the SRAM wrappers.
+
+SRAM wrappers
+-------------
+
+  ============  =========================================================
+  wrapper       ports
+  ============  =========================================================
+  sram_256x64   ``clk``, ``test_mode``, ``ce``, ``we``, ``addr[7:0]``,
+                ``wdata[63:0]``, ``rdata[63:0]``
+  sram_128x64   ``clk``, ``test_mode``, ``ce``, ``we``, ``addr[6:0]``,
+                ``wdata[63:0]``, ``rdata[63:0]``
+  rf_32x46      ``clk``, ``test_mode``, ``re``, ``raddr[4:0]``,
+                ``rdata[45:0]``, ``we``, ``waddr[4:0]``, ``wdata[45:0]``
+  ============  =========================================================
+
+A read returns the word in ``rdata`` after the next rising edge, straight from
+the macro. A write and a read of the same register-file address in one cycle
+return the old word. The macros' simulation models are in ``tests/models``.
+
+win_buf
+-------
+
+  ===================  ===  ===================================================
+  signal               dir  meaning
+  ===================  ===  ===================================================
+  ``s_axis_*``         in   the input stream ports
+  ``win_ready``        out  the bank at the fit pointer holds a whole window
+  ``win_error``        out  with win_ready: that window was a length error
+  ``win_tag_valid``    out  with win_error: the tag is valid (status 8, not 9)
+  ``win_tag[31:0]``    out  the window's tag
+  ``win_pixsum[22:0]`` out  P, the sum of the 81 raw pixels
+  ``win_border[20:0]`` out  B, the sum of the 32 border pixels
+  ``win_peak[6:0]``    out  raster index of the brightest pixel
+  ``win_release``      in   pulse: the fit of that bank is over; the fit
+                            pointer moves to the other bank
+  ``win_held``         out  some bank holds a window (STATUS bit 1)
+  ``pix_rd_en``        in   pulse: read pixel ``pix_rd_idx[6:0]`` of the bank
+                            at the fit pointer
+  ``pix_rd_data``      out  that pixel as binary32 (raw x 2^-4), two cycles
+                            after ``pix_rd_en``
+  ===================  ===================================================
+
+Banks fill alternately and are fitted in the same order. Raw pixels are
+stored four to a word, beat b at word b-1.
+
+psf_eval
+--------
+
+  ========================  ===  ================================================
+  signal                    dir  meaning
+  ========================  ===  ================================================
+  ``pass_start``            in   pulse: start a pass
+  ``pass_m[1:0]``           in   number of emitters, 1 to 3, held during the pass
+  ``par[9:0][31:0]``        in   parameters, held during the pass
+  ``pass_done``             out  pulse, the cycle after the last vector slot
+  ``pass_fault``            out  with pass_done: rcp or ln faulted at some pixel
+  ``res_max[31:0]``         out  with pass_done: largest residual
+  ``res_max_idx[6:0]``      out  with pass_done: its raster index
+  ``pix_rd_en``,            out  window pixel reads
+  ``pix_rd_idx[6:0]``
+  ``pix_rd_data[31:0]``     in
+  ``vec_valid``             out  a slot of the current pixel vector
+  ``vec_slot[4:0]``         out  slot number s, 0 to P-1
+  ``vec_first``             out  the vector is pixel 0 of the pass
+  ``vec_n[3:0]``            out  n, held during the pass
+  ``vec_j[9:0][31:0]``      out  J[0..9] (unused entries zero)
+  ``vec_w[9:0][31:0]``      out  W[0..9] (unused entries zero)
+  ``vec_r[31:0]``           out  residual r
+  ``vec_term[31:0]``        out  likelihood term
+  ``tbl_en``                in   pulse: table access from cfg_regs (only while
+                                 the engine is idle)
+  ``tbl_we``                in   with tbl_en: write
+  ``tbl_addr[7:0]``         in
+  ``tbl_wdata[63:0]``       in
+  ``tbl_rdata[63:0]``       out  read word, registered, two cycles after tbl_en
+  ========================  ===  ================================================
+
+The vector signals are flop outputs. A pass presents pixels 0 to 80, each for
+exactly P consecutive cycles with ``vec_valid`` high, in consecutive slots 0 to
+P-1, with no gap between pixels.
+
+acc_lane
+--------
+
+Parameters ``LANE`` (its number) and ``LANES``.
+
+  ======================  ===  ==================================================
+  signal                  dir  meaning
+  ======================  ===  ==================================================
+  ``vec_*``               in   the pixel vector, as driven by psf_eval
+  ``busy``                out  an accumulation is in the lane's pipeline
+  ``rd_en``               in   pulse: read the sum at ``rd_addr[4:0]``
+  ``rd_data[31:0]``       out  that sum, two cycles after rd_en, held until the
+                               next read
+  ======================  ===  ==================================================
+
+In slot s the lane takes entry e = s x LANES + LANE if e < E(n). Its operands
+follow the table of sums in the specification, with ``vec_w`` as W.
+
+solver
+------
+
+Parameter ``LANES``.
+
+  ==========================  ===  ============================================
+  signal                      dir  meaning
+  ==========================  ===  ============================================
+  ``start``                   in   pulse: read out the sums and solve
+  ``ll_only``                 in   with start: read out only the corner entry
+  ``m[1:0]``                  in   number of emitters
+  ``par_in[9:0][31:0]``       in   parameters before the update
+  ``cfg_floor[31:0]``,        in   the window's settings
+  ``cfg_bg_min[31:0]``,
+  ``cfg_tol[31:0]``
+  ``busy``                    out
+  ``done``                    out  pulse: results valid until the next start
+  ``par_out[9:0][31:0]``      out  updated and clamped parameters
+  ``ll[31:0]``                out  the corner entry (LL of the pass)
+  ``fail``                    out  non-positive or NaN pivot
+  ``dropped``                 out  an intensity fell below the floor
+  ``converged``               out  every x and y step within tolerance
+  ``lane_rd_en``              out  ``[LANES-1:0]``, read-out of the lanes
+  ``lane_rd_addr``            out  ``[LANES-1:0][4:0]``, one address a lane
+  ``lane_rd_data``            in   ``[LANES-1:0][31:0]``
+  ==========================  ===  ============================================
+
+fit_seq
+-------
+
+  ===========================  ===  ===========================================
+  signal                       dir  meaning
+  ===========================  ===  ===========================================
+  ``win_*``                    in   from win_buf; ``win_release`` out
+  ``cfg_hold``                 in   live hold bit
+  ``cfg_limit[2:0][7:0]``      in   live iteration limits (element 0: one
+                                    emitter)
+  ``cfg_max_em[1:0]``          in
+  ``cfg_tol``, ``cfg_threshold``,  in  live settings, binary32
+  ``cfg_floor``, ``cfg_bg_min``,
+  ``cfg_gain``
+  ``engine_idle``              out  hold is set and no fit is running
+  ``pass_*``, ``par``          out  to psf_eval; ``pass_done``,
+                                    ``pass_fault``, ``res_max``,
+                                    ``res_max_idx`` in
+  ``lanes_busy``               in   OR of the lanes' busy
+  ``solve_start``,             out  to the solver, with ``m``, ``par_in`` and
+  ``solve_ll_only``                 the window's floor, background minimum and
+                                    tolerance
+  ``solve_done``, ``par_out``,  in  from the solver
+  ``ll``, ``fail``,
+  ``dropped``, ``converged``
+  ``res_valid``                out  a result record is offered
+  ``res_ready``                in   res_out takes it in this cycle
+  ``res_tag[31:0]``,           out  the record
+  ``res_status[7:0]``,
+  ``res_count[1:0]``,
+  ``res_iter[7:0]``,
+  ``res_bg[31:0]``,
+  ``res_ll[31:0]``,
+  ``res_x[2:0][31:0]``,
+  ``res_y[2:0][31:0]``,
+  ``res_i[2:0][31:0]``
+  ===========================  ===  ===========================================
+
+A pass is over when ``pass_done`` has been seen and ``lanes_busy`` is low.
+The sequencer releases the bank when it hands the result to res_out.
+
+res_out
+-------
+
+Takes the record in a cycle with ``res_valid`` and ``res_ready`` high and
+sends its beats on ``m_axis_*`` from flops. ``m_axis_tready`` reaches only
+flop enables (a two-entry skid buffer). After reset it sends the reset notice
+before any result.
+
+ring_node and cfg_regs
+----------------------
+
+``ring_node`` (``ring_clk`` domain, reset from the ring synchronizer) handles
+frames. For a frame addressed to it, it issues a request to ``cfg_regs``:
+
+  ===================  ===  ===================================================
+  signal               dir  meaning (ring_clk domain)
+  ===================  ===  ===================================================
+  ``rq_valid``         out  pulse: a request, with the fields below
+  ``rq_write``         out
+  ``rq_addr[15:0]``    out
+  ``rq_wdata[63:0]``   out
+  ``rq_busy``          in   a handshake is pending; a new request is refused
+  ``rs_valid``         in   pulse: the core answered
+  ``rs_ok``            in   with rs_valid: taken
+  ``rs_rdata[63:0]``   in   with rs_valid: read data
+  ===================  ===  ===================================================
+
+``cfg_regs`` holds the request in ring-domain flops, passes it by the
+four-phase handshake, performs it in the core domain, and drives the live
+settings (``cfg_*``), the table port of psf_eval (``tbl_*``) and reads
+``engine_idle`` and ``win_held``. It has both clocks and both synchronized
+resets.
