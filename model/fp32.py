@@ -39,36 +39,36 @@ def _unpack(a):
     return sign, (1 << 23) | fraction, exponent - 150
 
 
-def _pack(sign, mant, exp, sticky=False):
-    # value is (mant + a fraction below one when sticky) x 2^exp
-    if mant == 0:
+def _pack(sign, significand, exponent, sticky=False):
+    # the value is (significand + a fraction below one when sticky) x 2^exponent
+    if significand == 0:
         if sticky:
             raise ValueError("sticky without significand bits")
         return _zero(sign)
-    width = mant.bit_length()
+    width = significand.bit_length()
     if width > 24:
         shift = width - 24
-        keep = mant >> shift
-        rest = mant & ((1 << shift) - 1)
+        keep = significand >> shift
+        rest = significand & ((1 << shift) - 1)
         half = 1 << (shift - 1)
         if rest > half or (rest == half and (sticky or keep & 1)):
             keep += 1
-        exp += shift
+        exponent += shift
         if keep == 1 << 24:
             keep >>= 1
-            exp += 1
+            exponent += 1
     else:
         if sticky and width < 26:
             raise ValueError("too few bits above the sticky bit")
-        keep = mant << (24 - width)
-        exp -= 24 - width
+        keep = significand << (24 - width)
+        exponent -= 24 - width
 
     # flush below 2^-126 after rounding, saturate at 2^128
-    if exp + 23 < -126:
+    if exponent + 23 < -126:
         return _zero(sign)
-    if exp + 23 > 127:
+    if exponent + 23 > 127:
         return _inf(sign)
-    return (sign << 31) | ((exp + 150) << 23) | (keep & 0x7FFFFF)
+    return (sign << 31) | ((exponent + 150) << 23) | (keep & 0x7FFFFF)
 
 
 def neg(a):
