@@ -54,6 +54,11 @@
   "bench": {
     "top": "fennel_lfe_tb",
     "files": [
+      "tb/tb_axis_checker.sv",
+      "tb/tb_case_store.sv",
+      "tb/tb_result_sink.sv",
+      "tb/tb_ring_master.sv",
+      "tb/tb_stream_source.sv",
       "tb/fennel_lfe_tb.sv"
     ],
     "inc": [],

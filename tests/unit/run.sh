@@ -1,5 +1,6 @@
 #!/bin/bash
-# usage: tests/unit/run.sh [unit..]   (units: fp32_model rcp_log_model fp_pkg fp_add fp_mul fp_divsqrt rcp_log)
+# usage: tests/unit/run.sh [unit..]   (units: fp32_model rcp_log_model fp_pkg fp_add fp_mul fp_divsqrt rcp_log,
+# and every tests/unit/NAME.sh by its NAME)
 # CORRUPT=n flips the expected value of vector n, CORRUPT_TABLE=n an entry of the ln table; either must fail
 set -u
 export PYTHONDONTWRITEBYTECODE=1
@@ -10,6 +11,12 @@ mkdir -p "$out"
 units=("$@")
 if [ ${#units[@]} -eq 0 ]; then
   units=(fp32_model rcp_log_model fp_pkg fp_add fp_mul fp_divsqrt rcp_log)
+  for script in "$root"/tests/unit/*.sh; do
+    name=$(basename "$script" .sh)
+    if [ "$name" != run ]; then
+      units+=("$name")
+    fi
+  done
 fi
 
 common=("$root/rtl/fp_pkg.sv" "$root/rtl/cg_cell.sv" "$root/tests/models/ICGx1_ASAP7_75t_L.sv")
@@ -99,7 +106,17 @@ for unit in "${units[@]}"; do
     fp_divsqrt) run_sim fp_divsqrt tb_fp_divsqrt "${common[@]}" "$root/rtl/fp_divsqrt.sv" \
                   "$root/tests/unit/tb_fp_divsqrt.sv" -- ;;
     rcp_log) run_sim rcp_log tb_rcp_log "${common[@]}" "$root/rtl/rcp_log.sv" "$root/tests/unit/tb_rcp_log.sv" -- ;;
-    *) fail "$unit" "unknown unit" ;;
+    *)
+      if [ -x "$root/tests/unit/$unit.sh" ]; then
+        if "$root/tests/unit/$unit.sh" > "$out/$unit.script.log" 2>&1; then
+          echo "PASS $unit: $(tail -1 "$out/$unit.script.log")"
+        else
+          fail "$unit" "$(tail -1 "$out/$unit.script.log"), see $out/$unit.script.log"
+        fi
+      else
+        fail "$unit" "unknown unit"
+      fi
+      ;;
   esac
 done
 
