@@ -67,7 +67,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=quarter",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=config",
+      "+test=malformed",
+      "+test=backpressure +seed=1",
+      "+test=numeric",
+      "+test=crossing"
     ]
   },
   "spec": "doc/spec.rst",

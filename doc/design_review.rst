@@ -1,0 +1,49 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below is a
+case that failed on the plan as first written, the change that was made, and
+the bench run or check that covers it. A second set of cases (R2-1 to R2-6)
+came from a later reading of the plan and the requirements.
+
+Bench runs are those of ``tb/fennel_lfe_tb.sv``, selected by ``+test=NAME``.
+
+  =====  ==============================================  ========  ===============================================  ================================
+  id     failing case                                    severity  fix                                              covered by
+  =====  ==============================================  ========  ===============================================  ================================
+  DR-1   A frame for node 2 reaches later nodes with     high      Every node decrements every frame; only a frame  bench ``ring_reset``,
+         count 0 and is taken again; a refusal by node             arriving with count 0 is acted on, and it        ``config``: frames for later
+         2 is acknowledged by node 3                               leaves with count -1, so no later node acts      nodes, used frames, refusals
+  DR-2   A ring reset during a table write clears the    high      Resets clear only request, acknowledge and       bench ``crossing``: both resets
+         held address and data while the core's                    state flops; each side copies the held data in   swept over every phase of a
+         synchronized request is still high                        the first cycle it sees the request              write and a read
+  DR-3   Table or settings changed between passes of     high      Settings are shadowed at each window's start;    bench ``config``
+         one window                                                table access only while held idle by the hold
+                                                                   bit, otherwise refused
+  DR-4   A core reset in mid-window or mid-result        high      Length errors up to the next ``tlast``; the      bench ``core_reset``,
+         leaves both streams out of frame                          reset notice closes a cut result                 ``malformed``
+  DR-5   An intensity clamped to zero makes the normal   high      An emitter below the floor is dropped; a trial   bench ``numeric``
+         matrix singular; no starting values                       that drops is rejected; starting values come
+                                                                   from the window sums
+  DR-6   The solver rows of the cycle budget need a      high      Right-looking Cholesky with one square root and  bench ``workload``: iteration
+         method and divider speed the plan lacked                  one reciprocal per pivot; radix-4 unit of at     cycles held to 700 and 2,400 by
+                                                                   most 16 cycles                                   the sign-off goals
+  DR-7   Rotated lane register files lose their supply   medium    Register files stay R0 or MY with pins facing    floorplan check in CI; sign-off
+         connection and crowd the south edge                       east or west                                     ``macros`` and ``grid``
+  R2-1   The likelihood test judged the parameters from  high      One pass without a solve after the last update   bench ``workload``, ``numeric``
+         before the last update, not those reported                gives LL and the largest residual of the         against the model
+                                                                   reported parameters
+  R2-2   Starting values bypassed the clamps, so mu      high      Background minimum and floor apply to every      bench ``numeric`` (all-zero
+         could be zero and a NaN pivot pass the test               starting value; a pivot that is not greater      window, singular pivot)
+                                                                   than zero, NaN included, fails the fit
+  R2-3   A ring reset in mid-frame misaligned this and   high      A frame is exactly 12 valid bytes followed by a  bench ``ring_reset``
+         later nodes                                               low cycle; other runs are discarded; after
+                                                                   reset the node waits for valid to go low
+  R2-4   The reset notice could complete a cut result    medium    The notice is all ones, which no result beat     bench ``core_reset``
+         that a receiver then accepts                              can be; a packet ending in it is discarded
+  R2-5   After a core reset the engine fitted windows    high      The hold bit resets to 1                         bench ``core_reset``
+         with default settings and a half-written table
+  R2-6   The rest of a window cut by reset was answered  medium    Length errors before the first correct window    bench ``core_reset``
+         with pixel data as its tag                                after a reset carry status 9 and a zero tag
+  =====  ==============================================  ========  ===============================================  ================================
