@@ -1,0 +1,70 @@
+source /opt/signoff/sdc.tcl
+
+set_units -time ps -capacitance fF
+
+# clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# mode
+# scan_en is high in shift, so every clock gate is open and every scan flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+# test_mode is high in shift, so every SRAM chip enable is held low
+set_case_analysis 1 [get_ports test_mode]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the SRAM macros have one typical view each, so they get 10% on both sides
+foreach memory {fakeram_256x64 fakeregfile_32x46 fakeram7_128x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$memory]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$memory]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# core ports
+set core_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready scan_in*}]
+set core_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast scan_out*}]
+set core_edge [at_mean_arrival clk]
+set_input_delay {*}$core_edge -max 5000 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max 5000 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+
+# ring ports
+set ring_inputs [get_ports {ring_in_data* ring_in_valid}]
+set ring_outputs [get_ports {ring_out_data* ring_out_valid}]
+set ring_edge [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_edge -max 5000 $ring_inputs
+set_input_delay {*}$ring_edge -min 0 $ring_inputs
+set_output_delay {*}$ring_edge -max 5000 $ring_outputs
+set_output_delay {*}$ring_edge -min 0 $ring_outputs
+
+# ring and core crossing
+# As in functional mode, the paths between the clocks outside the chains are the synchronized configuration
+# handshake, whose held data stays still while the synchronized request passes. Bound them to half a shift
+# period and drop hold.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# the return direction of the handshake, as above
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# resets
+# In shift the raw resets are held still and get the same budget as every other port, so they are timed
+# against their own clocks with hold kept.
+set_input_delay {*}$core_edge -max 5000 [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
+set_input_delay {*}$ring_edge -max 5000 [get_ports ring_rst_n]
+set_input_delay {*}$ring_edge -min 0 [get_ports ring_rst_n]
