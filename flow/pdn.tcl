@@ -1,0 +1,66 @@
+source flow/setup.tcl
+open_stage scan
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# M8 and M9 carry the block's supply pins. M7 straps stay sparse so that M7 remains a signal layer.
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the default via arrays above M6 break the cut spacing rules of V6 to V8, so the cuts are spread
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAM grids
+# The macros bring their supplies as horizontal M4 stripes. Own M5 straps over each one land on every
+# stripe whatever the macro's width, and reach the core grid through M6.
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend memories [[$inst getMaster] getName]
+    }
+}
+define_pdn_grid -name memories -macro -cells [lsort -unique $memories] -voltage_domains CORE \
+    -orient {R0 MY MX R180} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
+
+# supply checks
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        fail "supply $net: $message"
+    }
+}
+set open 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open
+            puts "pdn: [$inst getName]/[$mterm getName] is not connected"
+        }
+    }
+}
+if {$open > 0} {
+    fail "$open supply pins are not connected"
+}
+
+run_hook pdn
+save_stage pdn
