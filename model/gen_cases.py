@@ -64,6 +64,24 @@ def zero_slope_table(table):
     return [word if q % 2 == 0 else 0 for q, word in enumerate(table)]
 
 
+def spike_table():
+    # G_0 = 1, D_0 = 2^-15 and D_16 = 1, all slopes zero
+    table = [0] * 256
+    table[0] = fp32.ONE
+    table[1] = fp32.from_float(2.0 ** -15)
+    table[33] = fp32.ONE
+    return table
+
+
+def spike_window(column, row):
+    # b = 1 from the border and I = 1 from the total, so mu is 2 at the peak and 1 elsewhere
+    raw = [0] * 81
+    for k in fm.BORDER:
+        raw[k] = 16
+    raw[9 * row + column] = 800
+    return raw
+
+
 class Case:
     def __init__(self, name):
         self.name = name
@@ -223,6 +241,39 @@ def numeric(table):
                                     bg_min=0, gain=GAIN))
     record = case.window([0] * 81, "zero table, mu = 0")
     assert record["status"] == fm.STATUS_FAILED and record["fits"][0]["cause"] == "fault"
+
+    # with the table at two nodes alone, the first pass from integer positions has exact sums,
+    # and the partial sums of (1,0) and (2,0) through the peak go 1, 1 + 2^-16, 2^-16
+    settings = fm.config(limit=(1, 1, 1), max_em=1, tol=0.02, threshold=20.0, floor=0.5, bg_min=0.25, gain=GAIN)
+    case.group(spike_table(), settings)
+    for column, row in ((4, 4), (2, 6), (6, 1)):
+        raw = spike_window(column, row)
+        record = case.window(raw, f"exact cancellation at ({column}, {row})")
+        assert record["count"] == 1
+        start = fm.start_values(raw, settings["bg_min"], settings["floor"])
+        vectors = fm.pixel_pass(start, 1, case.groups[-1]["table"], fm.pixel_data(raw))[0]
+        sums = fm.accumulate(vectors, 4)
+        assert start == [fp32.ONE, fp32.i2f(column), fp32.i2f(row), fp32.ONE]
+        assert sums[1] == sums[2] == fp32.from_float(2.0 ** -16)
+
+    # one update from the brightest pixel, for every pixel
+    case.group(table, fm.config(limit=(1, 1, 1), max_em=1, tol=0.02, threshold=20.0, floor=10.0,
+                                bg_min=0.25, gain=GAIN))
+    for k in range(fm.PIXELS):
+        raw = image([(k % 9, k // 9, 2000.0)], 10.0, None)
+        record = case.window(raw, f"peak at pixel {k}")
+        assert fm._window_sums(raw)[2] == k and record["count"] == 1
+
+    # background below one photon, so ln(mu) < 0 where d > 0
+    case.group(table, SETTINGS_A)
+    for background in (0.65, 0.8, 0.9):
+        raw = image([(4.2, 3.7, 80.0)], background, None)
+        record = case.window(raw, f"background {background:g}")
+        assert record["count"] == 1
+        fit = kept_fit(record)
+        vectors = fm.pixel_pass(fit["par"], 1, table, fm.pixel_data(raw))[0]
+        low = [k for k, vector in enumerate(vectors) if vector["mu"] >> 31 == 0 and fp32.lt(vector["mu"], fp32.ONE)]
+        assert len(low) > 30 and all(raw[k] > 0 for k in low)
     return case
 
 
