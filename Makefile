@@ -1,10 +1,11 @@
 include flow/settings.mk
+include flow/backend.mk
 include tools/tools.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place ci early equivalence check-floorplan unit bench picture clean FORCE
+.PHONY: synth floorplan place stitch cts route eco final signoff views ci early equivalence check-floorplan unit bench picture clean FORCE
 
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
@@ -15,6 +16,11 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD_DIR)/pdn/pdn.odb
 place: $(BUILD_DIR)/place/place.odb
+stitch: $(BUILD_DIR)/stitch/stitch.odb
+cts: $(BUILD_DIR)/cts/cts.odb
+route: $(BUILD_DIR)/route/route.odb
+eco: $(BUILD_DIR)/eco/eco.odb
+final: $(BUILD_DIR)/final/final.gds runs/layout.png
 
 # content stamps
 # A stage runs again only when the sha256 of its inputs changes. The stamp is rewritten only then, so make's
@@ -51,6 +57,59 @@ $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,scan,$(BUILD_DIR)/floorplan/floorplan.odb))
 $(eval $(call layout_stage,pdn,$(BUILD_DIR)/scan/scan.odb))
 $(eval $(call layout_stage,place,$(BUILD_DIR)/pdn/pdn.odb))
+BACKEND_INPUTS := flow/backend.mk flow/backend.tcl
+$(eval $(call layout_stage,stitch,$(BUILD_DIR)/place/place.odb $(BACKEND_INPUTS)))
+$(eval $(call layout_stage,cts,$(BUILD_DIR)/stitch/stitch.odb $(BACKEND_INPUTS) constraints/shift.sdc))
+$(eval $(call layout_stage,route,$(BUILD_DIR)/cts/cts.odb $(BACKEND_INPUTS)))
+$(eval $(call layout_stage,eco,$(BUILD_DIR)/route/route.odb $(BACKEND_INPUTS) constraints/shift.sdc))
+$(eval $(call layout_stage,final,$(BUILD_DIR)/eco/eco.odb $(BACKEND_INPUTS)))
+
+# GDS
+# The SRAMs have no layout in the kit, so their cells stay empty and signoff takes them as black boxes.
+STREAM_CELLS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/final.odb flow/stream.py
+	klayout -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(STREAM_CELLS)" -rd empty='fake.*' \
+	    -rd def=$(BUILD_DIR)/final/final.def -rd out=$@ > $(BUILD_DIR)/final/stream.log 2>&1 \
+	    || { cat $(BUILD_DIR)/final/stream.log; exit 1; }
+	test -s $@
+
+runs/layout.png: $(BUILD_DIR)/final/final.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD_DIR)/final/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/final/picture.log 2>&1
+
+# sign-off of the final layout
+# Every check runs, and the target fails afterwards if any of them failed.
+signoff: $(BUILD_DIR)/final/final.gds runs/layout.png
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff-full || status=1; \
+	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan/floorplan.def --placed $(BUILD_DIR)/final/final.def || status=1; \
+	python3 scripts/check_gating.py $(BUILD_DIR)/final/final.v || status=1; \
+	python3 scripts/check_vt.py $(BUILD_DIR)/final/final.v || status=1; \
+	python3 scripts/power_ratio.py $(BUILD_DIR)/final/final.v --spef $(BUILD_DIR)/final/final.slow.spef \
+	    --out $(BUILD_DIR)/power --jobs 4 || status=1; \
+	tools/xstate.sh || status=1; \
+	exit $$status
+
+# hand-off views
+# Each corner's Liberty is written in a session of its own, because with several corners loaded the
+# timing model takes the slow clock-to-output at every corner.
+VIEWS_DIR := build/views
+views: $(BUILD_DIR)/final/final.gds
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow typical fast; do \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_MODE=func \
+	        $(call ROUTER,flow/views.tcl,$(VIEWS_DIR)/$$corner.log) > /dev/null; \
+	    flow/check_log.sh $(VIEWS_DIR)/$$corner.log; \
+	done
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow VIEW_MODE=shift \
+	    $(call ROUTER,flow/views.tcl,$(VIEWS_DIR)/shift.log) > /dev/null
+	flow/check_log.sh $(VIEWS_DIR)/shift.log
+	cp $(BUILD_DIR)/final/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/final/final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(BUILD_DIR)/final/final.slow.spef $(VIEWS_DIR)/$(DESIGN).spef
 
 # checks
 early: $(BUILD_DIR)/place/place.odb
@@ -71,7 +130,7 @@ bench:
 ci: bench place equivalence early check-floorplan
 
 clean:
-	rm -rf $(BUILD_DIR) build/signoff-bench
+	rm -rf $(BUILD_DIR) build/signoff-bench build/signoff-full $(VIEWS_DIR)
 
 FORCE:
 

@@ -34,7 +34,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # core ports
-set core_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready scan_in*}]
+set core_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast scan_out*}]
 set core_edge [at_mean_arrival clk]
 set_input_delay {*}$core_edge -max 5000 $core_inputs
@@ -43,7 +43,8 @@ set_output_delay {*}$core_edge -max 5000 $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
 # ring ports
-set ring_inputs [get_ports {ring_in_data* ring_in_valid}]
+# Chain 7 starts with the ring-domain flops, so its scan input is timed against ring_clk.
+set ring_inputs [get_ports {ring_in_data* ring_in_valid scan_in[7]}]
 set ring_outputs [get_ports {ring_out_data* ring_out_valid}]
 set ring_edge [at_mean_arrival ring_clk]
 set_input_delay {*}$ring_edge -max 5000 $ring_inputs
@@ -53,8 +54,9 @@ set_output_delay {*}$ring_edge -min 0 $ring_outputs
 
 # ring and core crossing
 # As in functional mode, the paths between the clocks outside the chains are the synchronized configuration
-# handshake, whose held data stays still while the synchronized request passes. Bound them to half a shift
-# period and drop hold.
+# handshake, whose held data stays still while the synchronized request passes. Inside chain 7 the ring
+# segment reaches the core flops through a lockup latch on ring_clk, which holds the bit for half a shift
+# period past the ring edge. Bound both kinds to half a shift period and drop hold.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # the return direction of the handshake, as above

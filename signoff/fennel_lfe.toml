@@ -33,6 +33,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch on ring_clk between the ring-domain segment and the core flops of scan chain 7"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]

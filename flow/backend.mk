@@ -1,0 +1,22 @@
+# scan
+export SCAN_RING_CHAIN := 7
+
+# clock tree
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 20
+export CTS_CLUSTER_DIAMETER := 40
+export HOLD_MARGIN := 10
+export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# routing
+export ROUTE_SIGNAL_LAYERS := M2-M7
+export ROUTE_ADJUSTMENT := 0.2
+export ROUTE_LAYER_ADJUSTMENTS :=
+export FILL_CELLS := $(foreach vt,$(VT_TAGS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
+# eco
+export ECO_HOLD_MARGIN := 3
+
+# views
+export TYPICAL_LIBS := $(call lib_set,TT)
