@@ -90,6 +90,7 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png
 	python3 scripts/power_ratio.py $(BUILD_DIR)/final/final.v --spef $(BUILD_DIR)/final/final.slow.spef \
 	    --out $(BUILD_DIR)/power --jobs 4 || status=1; \
 	tools/xstate.sh || status=1; \
+	tools/scan_shift.sh $(BUILD_DIR)/final/final.v || status=1; \
 	exit $$status
 
 # hand-off views
@@ -125,7 +126,7 @@ unit:
 	tests/unit/run.sh
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 ci: bench place equivalence early check-floorplan
 
