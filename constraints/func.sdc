@@ -74,7 +74,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # scan ports
-# Scan data moves only in shift, where its budgets are held. In functional mode the ports get a plain arrival
-# at the core clock, so the paths to and from the chains stay timed and are met with ease.
-set_input_delay {*}$core_edge 0 [get_ports scan_in*]
-set_output_delay {*}$core_edge 0 [get_ports scan_out*]
+# Scan data moves only in shift, where its budgets are held. In functional mode the ports keep a small
+# budget at the core clock, so the paths to and from the chains stay timed.
+set_input_delay {*}$core_edge -max 100 [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_edge -max 100 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]

@@ -38,11 +38,29 @@ what = "latch"
 names = ["scan_lockup"]
 reason = "lockup latch on ring_clk between the ring-domain segment and the core flops of scan chain 7"
 
+# Scan data moves only in shift. In functional mode the scan ports keep a small budget at the core clock,
+# so the paths from the last flop of each chain stay timed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized by two flops in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs.req_q", "u_cfg_regs.ack_q"]
+reason = "request and acknowledge of the configuration handshake between ring_clk and clk, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.held_addr_q", "u_cfg_regs.held_wdata_q", "u_cfg_regs.held_write_q", "u_cfg_regs.core_rdata_q", "u_cfg_regs.core_ok_q"]
+reason = "request and answer words held still while the request or acknowledge passes its synchronizer; each is taken under an enable from that synchronizer's output"
 
 [power]
 workload = "test=workload"
