@@ -1,3 +1,6 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 r001,2026-12-22,52c39e6,place,50.2,0.0,-13.0,,,16849
 r002,2026-12-22,52c39e6,place,55.3,0.0,-13.1,,,16887
+r005,2026-12-22,4030fb4,final,10.0,0.0,10.3,0,0,17606
+r006,2026-12-22,5a0b1e8,final,23.4,0.0,10.4,0,0,17588
+r007,2026-12-22,37bc334,final,34.5,0.0,10.2,0,0,17607
