@@ -2,6 +2,7 @@
 """Holds a floorplanned and a placed DEF, and the flow's settings, to the floorplan and scan targets."""
 
 import argparse
+import collections
 import itertools
 import os
 import re
@@ -111,6 +112,57 @@ def footprint(entry, sizes):
     if orientation in {"W", "E", "FW", "FE"}:
         width, height = height, width
     return x, y, x + width, y + height
+
+
+def scan_chains(design, count):
+    """Flops of each chain in order, walked from scan_in through buffers, inverters and lockup latches."""
+    pins = collections.defaultdict(dict)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pins[inst][pin] = net
+
+    # next scan input or scan output reached from a net, across buffers, inverters and lockup latches
+    def successors(start, bit):
+        found = []
+        seen = {start}
+        pending = [start]
+        while pending:
+            net = pending.pop()
+            for inst, pin in design["nets"].get(net, []):
+                master = design["components"].get(inst, ("",))[0]
+                if inst == "PIN" and pin == f"scan_out[{bit}]":
+                    found.append(("PIN", pin))
+                elif pin == "SI" and master.startswith("SDF"):
+                    found.append((inst, pin))
+                elif (pin == "A" and re.match(r"(BUF|INV|HB)", master)) or \
+                        (pin == "D" and master.startswith("DLL") and inst.startswith("scan_lockup")):
+                    following = pins[inst].get("Y") or pins[inst].get("Q")
+                    if following and following not in seen:
+                        seen.add(following)
+                        pending.append(following)
+        return found
+
+    chains = []
+    for bit in range(count):
+        members = []
+        reached = False
+        net = f"scan_in[{bit}]"
+        while True:
+            found = successors(net, bit)
+            if len(found) != 1:
+                break
+            inst, pin = found[0]
+            if inst == "PIN":
+                reached = True
+                break
+            members.append(inst)
+            net = pins[inst].get("QN")
+            if net is None or len(members) > len(design["components"]):
+                break
+        if bit == 0 and not members:
+            return None
+        chains.append((members, reached))
+    return chains
 
 
 def main():
@@ -232,17 +284,29 @@ def main():
     check.expect(not high, "no signal wire on M8 or M9", ", ".join(high[:5]))
 
     # scan
-    flops = [(name, entry[0]) for name, entry in placed["components"].items()
-             if re.match(r"(DFF|SDF|DHL|DLL)", entry[0])]
+    flops = [(name, entry[0]) for name, entry in placed["components"].items() if re.match(r"(DFF|SDF)", entry[0])]
     plain = [name for name, master in flops if not master.startswith("SDF")]
     check.expect(flops and not plain, f"{len(flops)} flops, all scan flops", ", ".join(plain[:5]))
+    latches = [name for name, entry in placed["components"].items() if re.match(r"(DHL|DLL)", entry[0])]
+    stray = [name for name in latches if not name.startswith("scan_lockup")]
+    check.expect(not stray, f"{len(latches)} latches, all scan lockup latches", ", ".join(stray[:5]))
     driven = [inst for inst, pin in itertools.chain.from_iterable(placed["nets"].values()) if pin == "SE"]
     check.expect(len(driven) >= len(flops), f"{len(driven)} scan enables connected for {len(flops)} scan flops")
-    chain_heads = [inst for net in (f"scan_in[{bit}]" for bit in range(8)) for inst, pin in placed["nets"].get(net, []) if pin == "SI"]
-    if chain_heads:
-        check.expect(len(chain_heads) == int(environment["SCAN_CHAINS"]), f"{len(chain_heads)} chains start at scan_in")
-    else:
+    chains = scan_chains(placed, int(environment["SCAN_CHAINS"]))
+    if chains is None:
         print("NOTE  chains are not stitched yet, so they were not judged")
+    else:
+        ends = [bit for bit, (members, end) in enumerate(chains) if not end]
+        check.expect(not ends, f"{len(chains)} chains from scan_in to scan_out", ", ".join(f"chain {bit}" for bit in ends))
+        members = [name for chain, _ in chains for name in chain]
+        missing = sorted({name for name, _ in flops} - set(members))
+        repeated = len(members) - len(set(members))
+        check.expect(not missing and not repeated, f"{len(set(members))} of {len(flops)} scan flops in a chain",
+                     ", ".join(missing[:5]) + (f", {repeated} in two chains" if repeated else ""))
+        lengths = [len(chain) for chain, _ in chains]
+        check.expect(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)}")
+        synchronized = [f"chain {bit}" for bit, (chain, _) in enumerate(chains) if chain and re.search(r"/stage1\$", chain[-1])]
+        check.expect(not synchronized, "no chain ends on a synchronizer's first stage", ", ".join(synchronized))
 
     print(f"{check.passes} passed, {check.failures} failed")
     return 1 if check.failures else 0
