@@ -119,8 +119,9 @@ early: $(BUILD_DIR)/place/place.odb
 equivalence: $(BUILD_DIR)/place/place.odb
 	$(call EQUIVALENCE,$(BUILD_DIR)/place/place.v,$(BUILD_DIR)/equivalence)
 
+CHECK_DEF ?= $(BUILD_DIR)/place/place.def
 check-floorplan: $(BUILD_DIR)/place/place.odb
-	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan/floorplan.def --placed $(BUILD_DIR)/place/place.def
+	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan/floorplan.def --placed $(CHECK_DEF)
 
 unit:
 	tests/unit/run.sh

@@ -1,0 +1,78 @@
+#!/bin/bash
+# Every own check must fail on its bad input here, and for the reason given with the case.
+# The power case at the full rate needs a netlist that passes the bench.
+# usage: tests/checks/run.sh [NETLIST]
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/checks
+mkdir -p "$out"
+cd "$root"
+wrong=0
+
+expect_failure() {
+  local name=$1
+  local reason=$2
+  shift 2
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  grep -E "^(FIGURE|FAIL|PASS)|: " "$out/$name.log" | tail -4 | sed "s/^/  $name: /"
+  if [ "$status" -eq 0 ]; then
+    echo "WRONG $name: the check passed a bad input"
+    wrong=1
+  elif ! grep -qE "$reason" "$out/$name.log"; then
+    echo "WRONG $name: exit $status, but no line matches '$reason'"
+    wrong=1
+  else
+    echo "ok $name: failed with exit $status"
+  fi
+}
+
+# netlist checks
+expect_failure vt_slvt_heavy "^FAIL slvt share [0-9.]+% above" \
+  python3 scripts/check_vt.py tests/checks/vt_slvt_heavy.v
+expect_failure gating_ungated "^FAIL gated flop share [0-9.]+% below" \
+  python3 scripts/check_gating.py tests/checks/gating_ungated.v
+expect_failure vt_behavioural "'always' is not netlist text" \
+  python3 scripts/check_vt.py tests/checks/netlist_behavioural.v
+expect_failure gating_behavioural "'always' is not netlist text" \
+  python3 scripts/check_gating.py tests/checks/netlist_behavioural.v
+
+# four-state run of the RTL with the ring output valid left out of reset
+XSTATE_OUT=$out/xstate expect_failure xstate_ring_valid_unreset "xstate: ring_out_valid is unknown" \
+  tools/xstate.sh tests/checks/xstate_ring_valid_unreset.patch
+
+# power: parasitics that are not there, then the quarter-load run at the full rate
+expect_failure power_missing_spef "SPEF is missing" \
+  python3 scripts/power_ratio.py "${1:-build/fennel_lfe/synth/synth.v}" \
+  --spef build/checks/none.spef --out "$out/power_missing_spef"
+if [ $# -gt 0 ]; then
+  expect_failure power_full_rate "^FAIL quarter power ratio [0-9.]+% above" \
+    python3 scripts/power_ratio.py "$1" --plusargs quarter=+spacing=1 --out "$out/power_full_rate"
+else
+  echo "WRONG power_full_rate: not run, give a netlist"
+  wrong=1
+fi
+
+# scan shift: one flop skipped in a chain, then one scan input tied low
+netlist=${1:-build/fennel_lfe/final/final.v}
+for fault in skip tie; do
+  if python3 scripts/scan_fault.py $fault "$netlist" "$out/scan_$fault.v" > "$out/scan_$fault.fault.log"; then
+    SCAN_OUT=$out/scan_$fault expect_failure scan_$fault "^FAIL scan shift: " tools/scan_shift.sh "$out/scan_$fault.v"
+  else
+    echo "WRONG scan_$fault: no faulty netlist"
+    wrong=1
+  fi
+done
+
+# floorplan and chains: the routed layout with one scan flop taken off its chain
+python3 - build/fennel_lfe/final/final.def "$out/floorplan_broken_chain.def" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+cut, count = re.subn(r" \( \S+ SI \)", "", text, count=1)
+open(sys.argv[2], "w").write(cut if count else "")
+PYTHON
+expect_failure floorplan_broken_chain "^FAIL .*scan flops in a chain" \
+  make -s check-floorplan CHECK_DEF="$out/floorplan_broken_chain.def"
+
+exit $wrong

@@ -1,0 +1,23 @@
+module vt_slvt_heavy (clk, a, b, y);
+  input clk;
+  input [1:0] a;
+  input b;
+  output y;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire n4;
+  wire n5;
+  wire q1;
+  NAND2xp5_ASAP7_75t_SL u_nand (.A(a[0]), .B(a[1]), .Y(n1));
+  INVx1_ASAP7_75t_SL u_inv (.A(n1), .Y(n2));
+  AND2x2_ASAP7_75t_SL u_and (.A(n2), .B(b), .Y(n3));
+  OR2x2_ASAP7_75t_L u_or (.A(n3), .B(b), .Y(n4));
+  XOR2xp5_ASAP7_75t_L u_xor (.A(n4), .B(a[1]), .Y(n5));
+  DFFHQNx1_ASAP7_75t_L u_flop (.CLK(clk), .D(n5), .QN(q1));
+  BUFx2_ASAP7_75t_L u_out (.A(q1), .Y(y));
+  TAPCELL_ASAP7_75t_L u_tap_0 ();
+  TAPCELL_ASAP7_75t_L u_tap_1 ();
+  DECAPx2_ASAP7_75t_L u_decap ();
+  FILLERxp5_ASAP7_75t_L u_fill ();
+endmodule
