@@ -211,6 +211,10 @@ Memories
                                               to a word
   =====================  ===================  ==================================
 
+The chip enable of a macro, or the read and write enables of a register
+file, is asserted only in cycles in which the macro is read or written. With
+no window in the block and no register access, every macro is disabled.
+
 Each wrapper holds the macro as ``u_macro`` and forces its enables low while
 ``test_mode`` is high. Every read is registered before any logic uses it.
 

@@ -18,6 +18,7 @@ module fennel_lfe_tb;
   localparam logic [63:0] GAIN_USED = 64'h0000_0000_FFFF_FFFF;
 
   localparam real RING_PERIOD = 10.0;
+  localparam int MACROS = 8;
 
   // frame kinds and outcomes, as the ring master counts them
   localparam int RETURNS = 0;
@@ -759,10 +760,20 @@ module fennel_lfe_tb;
     finish_run();
   endtask
 
+  // paths and enabled-cycle counts of the SRAM models
+  function automatic void macro_enables(output string paths [$], output longint unsigned counts [$]);
+    paths = {fakeram_256x64_activity::paths, fakeram7_128x64_activity::paths, fakeregfile_32x46_activity::paths};
+    counts = {fakeram_256x64_activity::enabled_cycles, fakeram7_128x64_activity::enabled_cycles,
+              fakeregfile_32x46_activity::enabled_cycles};
+  endfunction
+
   task automatic run_idle();
     logic [63:0] status;
     realtime start_time;
     longint beats_before;
+    string macros [$];
+    longint unsigned enabled_before [$];
+    longint unsigned enabled_after [$];
 
     reset_all();
     open_case("workload");
@@ -776,12 +787,23 @@ module fennel_lfe_tb;
     write_settings(1'b0);
     release_engine();
     beats_before = u_sink.beats;
+    macro_enables(macros, enabled_before);
     start_time = $realtime;
     $display("FIGURE idle_start_ns %0d", longint'(start_time));
     #(20000.0);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     if (u_sink.beats != beats_before || u_sink.beats != 1) begin
       fail($sformatf("%0d result beats while idle, only the reset notice was expected", u_sink.beats - 1));
+    end
+    macro_enables(macros, enabled_after);
+    if (macros.size() != MACROS || enabled_after.size() != MACROS) begin
+      fail($sformatf("%0d SRAM models give their paths and %0d their counts, %0d expected", macros.size(),
+                     enabled_after.size(), MACROS));
+    end
+    foreach (enabled_after[m]) begin
+      if (enabled_after[m] != enabled_before[m]) begin
+        fail($sformatf("%s enabled in %0d cycles while idle", macros[m], enabled_after[m] - enabled_before[m]));
+      end
     end
     ring_read(STATUS, status);
     if (status != 64'd0) begin

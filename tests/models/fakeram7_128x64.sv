@@ -1,3 +1,9 @@
+// enabled-cycle count and path of every instance, read by the top-level testbench without a path into the design
+package fakeram7_128x64_activity;
+  string paths [$];
+  longint unsigned enabled_cycles [$];
+endpackage
+
 // simulation model of the kit's 128x64 macro, for the project's own runs
 module fakeram7_128x64 (
   output logic [63:0] rd_out,
@@ -17,6 +23,20 @@ module fakeram7_128x64 (
         mem[addr_in] <= wd_in;
       rd_out <= mem[addr_in];
     end
+  end
+
+  // enabled cycles
+  int entry;
+
+  initial begin
+    entry = fakeram7_128x64_activity::paths.size();
+    fakeram7_128x64_activity::paths.push_back($sformatf("%m"));
+    fakeram7_128x64_activity::enabled_cycles.push_back(0);
+  end
+
+  always @(posedge clk) begin
+    if (ce_in)
+      fakeram7_128x64_activity::enabled_cycles[entry]++;
   end
 
 endmodule

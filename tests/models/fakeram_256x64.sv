@@ -1,3 +1,9 @@
+// enabled-cycle count and path of every instance, read by the top-level testbench without a path into the design
+package fakeram_256x64_activity;
+  string paths [$];
+  longint unsigned enabled_cycles [$];
+endpackage
+
 // simulation model of the kit's 256x64 macro, in which a write replaces the word where the kit's model ORs it in
 module fakeram_256x64 (
   output logic [63:0] rd_out,
@@ -16,6 +22,20 @@ module fakeram_256x64 (
         mem[addr_in] <= wd_in;
       rd_out <= mem[addr_in];
     end
+  end
+
+  // enabled cycles
+  int entry;
+
+  initial begin
+    entry = fakeram_256x64_activity::paths.size();
+    fakeram_256x64_activity::paths.push_back($sformatf("%m"));
+    fakeram_256x64_activity::enabled_cycles.push_back(0);
+  end
+
+  always @(posedge clk) begin
+    if (ce_in)
+      fakeram_256x64_activity::enabled_cycles[entry]++;
   end
 
 endmodule
