@@ -25,8 +25,16 @@ Test
 
 In operation ``scan_en`` and ``test_mode`` must be tied to 0. In scan shift
 both are 1 and both clocks run at 100 MHz. ``test_mode`` holds every SRAM's
-enables low, so the memories keep their contents through scan tests. The
-scan chains, eight of them, are stitched in the layout.
+enables low, so the memories keep their contents through scan tests.
+
+The layout has eight scan chains, ``scan_in[c]`` to ``scan_out[c]``, of
+2,303 flops (chains 0 to 3) or 2,302 flops (chains 4 to 7). Each flop
+inverts, so a chain of odd length returns its input inverted. Chain 7
+starts with the 521 flops of the ``ring_clk`` domain, which reach the core
+flops through a lockup latch, so ``scan_in[7]`` is timed against
+``ring_clk`` and the other scan inputs against ``clk``. The shift
+constraints give both clocks a 10 ns period with their rising edges
+together, and the tester must drive them so. The SRAMs are not in any chain.
 
 Configuration after reset
 -------------------------
