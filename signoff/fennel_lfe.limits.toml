@@ -76,3 +76,8 @@ max = 700
 [[goal]]
 figure = "bench_max_iteration_cycles_three_emitters"
 max = 2400
+
+# outline frozen with the RTL: 216.054 x 136.620 um, 1.6:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29520
