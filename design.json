@@ -4,6 +4,7 @@
     "rtl/fp_pkg.sv",
     "rtl/cg_cell.sv",
     "rtl/sync_2ff.sv",
+    "rtl/sync_handshake.sv",
     "rtl/fp_add.sv",
     "rtl/fp_mul.sv",
     "rtl/fp_divsqrt.sv",

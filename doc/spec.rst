@@ -254,7 +254,8 @@ Clocks, resets and modes
 ``clk`` (900 MHz) clocks everything but the ring node, which runs on
 ``ring_clk`` (100 MHz, asynchronous). The only crossing is in ``cfg_regs``: a
 request is held in ring-domain registers and passed by a four-phase request
-and acknowledge handshake through ``sync_2ff`` synchronizers. Each side
+and acknowledge handshake through ``sync_handshake`` synchronizers, each fed
+straight from the sending domain's request or acknowledge flop. Each side
 copies the other's held data into its own register in the first cycle that
 it sees the synchronized request or acknowledge. Resets clear only the
 request, acknowledge and state flops, never the held address, write data or

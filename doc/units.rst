@@ -32,7 +32,11 @@ ports ``in_valid``, ``a``, ``b``, ``out_valid``, ``y``), ``fp_divsqrt``
 (ports ``start``, ``op_sqrt``, ``a``, ``b``, ``busy``, ``done``, ``y``, at most
 16 cycles), the package ``fp_pkg`` (comparisons, ``f_abs``, ``f_neg``,
 ``u2f_exact``, ``f_scale2``), ``cg_cell`` (``clk``, ``en``, ``test_en``,
-``gclk``), ``sync_2ff`` (``clk``, ``d``, ``q``) and the SRAM wrappers.
+``gclk``), ``sync_2ff`` and ``sync_handshake`` (``clk``, ``d``, ``q``) and the SRAM
+wrappers. ``sync_2ff`` takes a reset port. ``sync_handshake`` takes a level
+that a flop in the other domain launches, and its first stage holds the
+complement, so that with the kit's inverted-output flops no gate stands
+between the sending flop and the first stage.
 
 SRAM wrappers
 -------------

@@ -58,13 +58,13 @@ module cfg_regs (
   logic req_seen;
   logic ack_seen;
 
-  sync_2ff u_sync_req (
+  sync_handshake u_sync_req (
     .clk (clk),
     .d   (req_q),
     .q   (req_seen)
   );
 
-  sync_2ff u_sync_ack (
+  sync_handshake u_sync_ack (
     .clk (ring_clk),
     .d   (ack_q),
     .q   (ack_seen)

@@ -55,7 +55,7 @@ reason = "asynchronous reset inputs, each synchronized by two flops in its own d
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_regs.req_q", "u_cfg_regs.ack_q"]
-reason = "request and acknowledge of the configuration handshake between ring_clk and clk, each through sync_2ff"
+reason = "request and acknowledge of the configuration handshake between ring_clk and clk, each through sync_handshake, whose first stage takes the sending flop's output directly"
 
 [[crossing]]
 scheme = "qualified"
