@@ -21,6 +21,11 @@ module psf_factor (
 
   import fp_pkg::*;
 
+  // parameters padded to 16 words, so that an emitter index of 3 reads zero
+  logic [15:0][31:0] par_word;
+
+  assign par_word = {192'd0, par};
+
   // factor order: line 0 is row 0, lines 1 to 9 are columns 0 to 8, lines 10 to 17 rows 1 to 8,
   // one factor per emitter in each line; row 0 goes first so that the pixel pass can start
   // while the other lines are still being computed
@@ -174,7 +179,7 @@ module psf_factor (
   logic [63:0] first_add_operands;
   logic [31:0] first_add_y;
 
-  assign coordinate = is_column(issue_index[6:2]) ? par[1 + 3 * issue_index[1:0]] : par[2 + 3 * issue_index[1:0]];
+  assign coordinate = is_column(issue_index[6:2]) ? par_word[1 + 3 * issue_index[1:0]] : par_word[2 + 3 * issue_index[1:0]];
 
   psf_gated_reg #(
     .WIDTH (64)
@@ -329,7 +334,7 @@ module psf_factor (
   logic [31:0] second_mul_b;
   logic [31:0] second_mul_y;
 
-  assign intensity = par[3 + 3 * g_index[1:0]];
+  assign intensity = par_word[3 + 3 * g_index[1:0]];
 
   psf_gated_reg #(
     .WIDTH (32)

@@ -68,10 +68,16 @@ module res_out (
   logic [63:0] source_data;
   logic        move;
   logic [1:0]  emitter;
+  logic [3:0][31:0] x_word;
+  logic [3:0][31:0] y_word;
+  logic [3:0][31:0] i_word;
 
   assign source_valid = notice_q | have_q;
   assign source_last = notice_q | (beat_q == {count_q, 1'b1});
   assign emitter = beat_q[2:1] - 2'd1;
+  assign x_word = {32'd0, x_q};
+  assign y_word = {32'd0, y_q};
+  assign i_word = {32'd0, i_q};
 
   always_comb begin
     if (notice_q)
@@ -81,9 +87,9 @@ module res_out (
     else if (beat_q == 3'd1)
       source_data = {ll_q, bg_q};
     else if (!beat_q[0])
-      source_data = {y_q[emitter], x_q[emitter]};
+      source_data = {y_word[emitter], x_word[emitter]};
     else
-      source_data = {32'd0, i_q[emitter]};
+      source_data = {32'd0, i_word[emitter]};
   end
 
   // skid buffer

@@ -128,6 +128,7 @@ module win_buf (
   logic       last_beat;
   logic [4:0] word;
   logic [3:0] border_on;
+  logic [4:0] border_word;
 
   always_comb begin
     beat_n = beat_q;
@@ -138,6 +139,8 @@ module win_buf (
         beat_n = beat_q + 5'd1;
     end
   end
+
+  assign border_word = beat_n - 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,7 +159,7 @@ module win_buf (
       pixel_beat <= (beat_n != 5'd0) && (beat_n <= LAST_BEAT);
       last_beat <= beat_n == LAST_BEAT;
       word <= beat_n - 5'd1;
-      border_on <= BORDER[4 * (beat_n - 5'd1) +: 4];
+      border_on <= BORDER[{border_word, 2'b00} +: 4];
     end
   end
 
