@@ -72,12 +72,14 @@
       "+test=idle",
       "+test=quarter",
       "+test=core_reset",
+      "+test=solver_reset",
       "+test=ring_reset",
       "+test=config",
       "+test=malformed",
       "+test=backpressure +seed=1",
       "+test=numeric",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=write_race"
     ]
   },
   "spec": "doc/spec.rst",

@@ -201,20 +201,78 @@ the master has restored the settings and clears it.
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-* A setting written while a fit runs takes effect at the next window's start.
-  The window being fitted keeps the values copied at its start.
-* A table write and the evaluator's table reads never meet, because table
-  access is refused unless the engine is idle.
-* A core reset during a ring request: the request stays pending on the ring
-  side. The core answers it after the reset, against the reset values. If
-  the ring side has already refused the frame by time-out, the master
-  retries it.
-* A ring reset during a request: the core completes its side and the
-  acknowledge is dropped when the request falls. The frame itself is lost
-  with the ring node's contents. A write may therefore have been performed
-  although no acknowledge came back, and the master's retry repeats it.
-* Back-pressure on the result stream stops the sequencer before it starts
-  the next window, so results are never dropped. The input then fills both
-  banks and holds ``s_axis_tready`` low.
-* A core reset in the middle of a result: ``m_axis_tvalid`` falls with the
-  reset, and the reset notice follows.
+The table gives the outcome wherever two requests meet on one register,
+memory or port. Outcomes marked (proposed) are not fixed by :doc:`spec` and
+describe the present design.
+
+  ================================  ============================================
+  requests                          outcome
+  ================================  ============================================
+  setting written during a fit      The fit keeps the values copied at its
+                                    start, and the new value is used from the
+                                    next window. Each register is copied whole,
+                                    so a fit that starts between two writes
+                                    uses the new value of the first and the old
+                                    value of the second. Settings that must
+                                    change together are written under hold.
+  write in the cycle a fit starts   (proposed) The copy takes the value from
+                                    before the write, and the write applies
+                                    from the next window. A hold bit set in
+                                    that cycle does not stop the fit.
+  ring read after a ring write      The node passes one request at a time to
+                                    the core, so a read taken after a write
+                                    returns the written value.
+  table write, hold bit clear       Refused, also when no fit runs, because the
+                                    engine is idle only under hold. The word
+                                    keeps its value, and the frame leaves with
+                                    the acknowledge clear and its data
+                                    unchanged.
+  table access, evaluator reads     They never meet, because table access is
+                                    refused unless the engine is idle.
+  window, both banks full           The header waits with ``s_axis_tready`` low
+                                    until a fit ends and frees its bank. The
+                                    beats of a window whose header was taken are
+                                    never held off, and no window is lost or
+                                    reordered.
+  result back-pressure              The sequencer stops before it starts the
+                                    next window, so results are never dropped.
+                                    The input then fills both banks and holds
+                                    ``s_axis_tready`` low.
+  core reset, stream ports          Both streams follow ``rst_n`` through its
+                                    synchronizer. A beat can still move at the
+                                    first three ``clk`` edges at which
+                                    ``rst_n`` is low, and none moves before the
+                                    fourth edge after it rises. A window beat
+                                    offered from the first cycle after the
+                                    reset waits until then, and the first
+                                    result beat taken is the reset notice.
+  core reset, result back-pressure  ``m_axis_tvalid`` falls with the reset
+                                    whatever ``m_axis_tready`` does, so a
+                                    stalled beat is withdrawn and the rest of
+                                    its result is never sent. After the reset
+                                    the reset notice is offered and held until
+                                    taken. The receiver discards it together
+                                    with the cut result.
+  core reset, ring request          The request stays pending on the ring side,
+                                    and the core answers it after the reset,
+                                    against the reset values. If the ring side
+                                    has already refused the frame by time-out,
+                                    the master retries it. A frame started in
+                                    the first ring cycle after the reset is
+                                    taken, and a write in it applies over the
+                                    reset values.
+  ring reset, ring request          The frame is lost with the ring node's
+                                    contents. A reset that reaches the node
+                                    before the request is made loses the
+                                    request. Once the request is made, the core
+                                    completes its side and the acknowledge is
+                                    dropped when the request falls, so a write
+                                    can be performed although no acknowledge
+                                    came back. The master's retry repeats it.
+  ring reset, then a frame          The node ignores a frame that starts before
+                                    ``ring_in_valid`` has been low for a cycle
+                                    after the reset, and nothing of it comes
+                                    back.
+  ring reset, streams               Neither stream sees a ring reset, and the
+                                    settings and the table keep their values.
+  ================================  ============================================

@@ -228,6 +228,21 @@ module fennel_lfe_tb;
     $finish;
   end
 
+  // a started window is taken up to its tlast without a pause, so only a header waits for a bank
+  bit window_open = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      window_open = 1'b0;
+    end else if (s_axis_tvalid && !s_axis_tready) begin
+      if (window_open) begin
+        fail("s_axis_tready low inside a window");
+      end
+    end else if (s_axis_tvalid) begin
+      window_open = !s_axis_tlast;
+    end
+  end
+
   // resets
 
   task automatic core_reset_assert();
@@ -238,6 +253,12 @@ module fennel_lfe_tb;
   task automatic core_reset_release();
     @(posedge clk);
     #(period / 4.0) rst_n = 1'b1;
+  endtask
+
+  // a frame posted right after this release starts on the first ring edge after it
+  task automatic core_reset_release_on_ring();
+    @(posedge ring_clk);
+    core_reset_release();
   endtask
 
   task automatic ring_reset_assert();
@@ -898,6 +919,7 @@ module fennel_lfe_tb;
     end
     wait_accepted();
     repeat (5) @(posedge clk);
+    u_sink.hold_low = 1'b1;
     core_reset_assert();
     u_sink.drop_expected();
     repeat (16) @(posedge clk);
@@ -906,10 +928,18 @@ module fennel_lfe_tb;
     end
     cut_error = '{{1'b0, 64'h0000_0009_0000_0000}, {1'b1, 64'h0}};
     u_sink.expect_result(cut_error, "remainder of the window cut by a core reset");
-    core_reset_release();
+    core_reset_release_on_ring();
+
+    // the notice waits, unchanged, until the result port takes it
+    fork
+      begin
+        repeat (40) @(posedge clk);
+        u_sink.hold_low = 1'b0;
+      end
+    join_none
     ring_try(1'b0, CONTROL, 64'h0, RETURNS, result, ack, value);
-    if (ack && value != 64'd1) begin
-      fail($sformatf("CONTROL reads %h right after a core reset", value));
+    if (result != CAME_BACK || !ack || value != 64'd1) begin
+      fail($sformatf("CONTROL read in the first ring cycle after a core reset: taken %0d, value %h", ack, value));
     end
     wait_notice();
     wait_accepted();
@@ -940,12 +970,12 @@ module fennel_lfe_tb;
     core_reset_assert();
     u_sink.drop_expected();
     queue_window(5 % n);
-    u_sink.stall_after = -1;
     repeat (16) @(posedge clk);
-    core_reset_release();
+    core_reset_release_on_ring();
+    u_sink.stall_after = -1;
     ring_try(1'b0, LIMITS, 64'h0, RETURNS, result, ack, value);
-    if (ack && value != LIMITS_RESET) begin
-      fail($sformatf("LIMITS reads %h right after a core reset", value));
+    if (result != CAME_BACK || !ack || value != LIMITS_RESET) begin
+      fail($sformatf("LIMITS read in the first ring cycle after a core reset: taken %0d, value %h", ack, value));
     end
     wait_notice();
     if (u_sink.cut_results != 1) begin
@@ -963,12 +993,126 @@ module fennel_lfe_tb;
     finish_run();
   endtask
 
+  function automatic longint unsigned solver_macro_cycles();
+    longint unsigned total = 0;
+    foreach (fakeram7_128x64_activity::enabled_cycles[i]) begin
+      total += fakeram7_128x64_activity::enabled_cycles[i];
+    end
+    return total;
+  endfunction
+
+  // a core reset in the solver phase of a three-emitter fit, placed from the calib latencies: groups 2 and
+  // 3 fit one window with one and with four three-emitter iterations, so group 3 starts the solve of its
+  // second one about when group 2 sends its result, and a solve lasts over a quarter of an iteration
+  task automatic run_solver_reset();
+    longint latency [2];
+    longint iteration;
+    longint due;
+    longint unsigned solver_before;
+    logic [64:0] beats [$];
+    logic [63:0] value;
+    int result;
+    bit ack;
+
+    reset_all();
+    open_case("calib");
+    if (case_ok && u_case.groups != 4) begin
+      fail($sformatf("calib has %0d groups, the run needs 4", u_case.groups));
+      case_ok = 1'b0;
+    end
+    for (int k = 2; case_ok && k < 4; k++) begin
+      load_group(k);
+      if (!case_ok) begin
+        break;
+      end
+      configure();
+      u_sink.clear_history();
+      u_source.clear_history();
+      queue_window(0);
+      wait_results();
+      if (u_sink.first_beat_edges.size() != 1 || u_source.last_beat_edges.size() != 1) begin
+        fail($sformatf("calib group %0d: latency not measured", k));
+        case_ok = 1'b0;
+      end else begin
+        latency[k - 2] = u_sink.first_beat_edges[0] - u_source.last_beat_edges[0];
+      end
+    end
+    if (!case_ok) begin
+      finish_run();
+      return;
+    end
+    iteration = (latency[1] - latency[0]) / 3;
+    $display("solver_reset: latencies %0d and %0d cycles, %0d cycles a three-emitter iteration", latency[0], latency[1],
+             iteration);
+
+    // the window twice, the second waiting in the other bank, and neither gets a result
+    u_case.window(0, beats);
+    u_source.clear_history();
+    for (int copy = 0; copy < 2; copy++) begin
+      foreach (beats[i]) begin
+        u_source.push(beats[i]);
+      end
+    end
+    wait_accepted();
+    u_sink.clear_history();
+    due = u_source.last_beat_edges[0] + latency[0] + iteration / 8;
+    while (u_source.edge_count < due - 64) begin
+      @(posedge clk);
+    end
+    // the solver's macro is in use just before the reset
+    solver_before = solver_macro_cycles();
+    while (u_source.edge_count < due) begin
+      @(posedge clk);
+    end
+    if (solver_macro_cycles() == solver_before) begin
+      fail("the solver's macro was not enabled in the 64 cycles before the reset");
+    end
+    if (u_sink.first_beat_edges.size() != 0) begin
+      fail("the fit had ended before the reset");
+    end
+    u_sink.hold_low = 1'b1;
+    core_reset_assert();
+    repeat (16) @(posedge clk);
+
+    // a whole window, result ready and a GAIN write, each from the first cycle after the reset
+    queue_window(0);
+    core_reset_release_on_ring();
+    u_sink.hold_low = 1'b0;
+    ring_try(1'b1, GAIN, u_case.settings[3], RETURNS, result, ack, value);
+    if (result != CAME_BACK || !ack) begin
+      fail("GAIN write in the first ring cycle after a core reset was not taken");
+    end
+    wait_notice();
+    wait_accepted();
+    check_register(CONTROL, 64'hFFFF_FFFF_FFFF_FFFF, 64'd1, "after a core reset in the solver phase");
+    check_register(LIMITS, 64'hFFFF_FFFF_FFFF_FFFF, LIMITS_RESET, "after a core reset in the solver phase");
+    check_register(TOLERANCE, 64'hFFFF_FFFF_FFFF_FFFF, TOLERANCE_RESET, "after a core reset in the solver phase");
+    check_register(FLOOR, 64'hFFFF_FFFF_FFFF_FFFF, FLOOR_RESET, "after a core reset in the solver phase");
+    check_register(GAIN, 64'hFFFF_FFFF_FFFF_FFFF, u_case.settings[3], "GAIN written in the first ring cycle after the reset");
+    check_register(STATUS, 64'h3, 64'h3, "a window held under the hold set by the reset");
+    check_table(37, "after a core reset in the solver phase");
+    write_settings(1'b0);
+    release_engine();
+    wait_results();
+    finish_run();
+  endtask
+
   // a ring reset while the core goes on fitting
   task automatic run_ring_reset();
     logic [7:0] bytes [$];
     logic [95:0] frame;
     int ticket;
     int tickets [$];
+    int early;
+    int n;
+    int word;
+    int performed = 0;
+    int kept = 0;
+    string outcomes = "";
+    bit streams_due;
+    logic [63:0] previous;
+    logic [63:0] written;
+    logic [63:0] found;
 
     reset_all();
     open_case("workload");
@@ -1032,6 +1176,84 @@ module fennel_lfe_tb;
     ring_traffic_mix();
     wait_results();
     check_settings("after the windows");
+
+    // table writes in the crossing when a ring reset comes, with a result stalled on its second beat and a
+    // window held in a bank under hold
+    n = u_case.windows();
+    u_sink.stall_after = 1;
+    queue_window(3 % n);
+    stall_reached = 1'b0;
+    fork
+      begin
+        while (u_sink.stall_after != 0 || !m_axis_tvalid) begin
+          @(posedge clk);
+        end
+        stall_reached = 1'b1;
+      end
+    join_none
+    wait_cycles_for("a result to stall on its second beat", fit_limit, stall_reached);
+    hold_engine();
+    queue_window(4 % n);
+    wait_accepted();
+
+    // the reset reaches the node from before the request is made until after the core has performed it,
+    // so the write is lost at first, then performed without an acknowledge
+    streams_due = 1'b1;
+    for (int delay = -3; delay <= 5; delay++) begin
+      word = 64 + 7 * (delay + 3);
+      previous = loaded_table[word];
+      written = ~previous ^ {8{8'(delay)}};
+      ticket = u_ring.post_frame(u_ring.make_frame(8'h00, 1'b1, TABLE + 16'(word), written), RETURNS);
+      while (!ring_in_valid) begin
+        @(posedge ring_clk);
+      end
+      repeat (11 + delay) @(posedge ring_clk);
+      ring_reset_assert();
+      repeat (2) @(posedge ring_clk);
+      ring_reset_release();
+      early = u_ring.post_frame(u_ring.make_frame(8'h00, 1'b0, LIMITS, 64'h0), RETURNS, 1'b1);
+
+      // ready and a whole window from the first core cycle after the first of these resets
+      if (streams_due) begin
+        u_sink.stall_after = -1;
+        queue_window(5 % n);
+        streams_due = 1'b0;
+      end
+      u_ring.await(ticket);
+      u_ring.await(early);
+      if (u_ring.ticket_state[ticket] == CAME_BACK) begin
+        fail($sformatf("table write came back across a ring reset %0d edges after its last byte", delay + 1));
+      end
+      if (u_ring.ticket_state[early] == CAME_BACK) begin
+        fail("a frame started in the first ring cycle after a ring reset came back");
+      end
+      u_ring.forget(ticket);
+      u_ring.forget(early);
+
+      ring_read(TABLE + 16'(word), found);
+      if (found == written) begin
+        performed++;
+        outcomes = {outcomes, $sformatf(" %0d:performed", delay + 1)};
+      end else if (found == previous) begin
+        kept++;
+        outcomes = {outcomes, $sformatf(" %0d:lost", delay + 1)};
+      end else begin
+        fail($sformatf("table word %0d holds %h after a write cut by a ring reset, expected %h or %h", word, found,
+                       previous, written));
+      end
+      ring_write(TABLE + 16'(word), written);
+      check_register(TABLE + 16'(word), 64'hFFFF_FFFF_FFFF_FFFF, written, "a table write repeated after a ring reset");
+      ring_write(TABLE + 16'(word), previous);
+    end
+    $display("ring_reset: table writes by edges from the last byte to the reset:%s", outcomes);
+    if (performed == 0 || kept == 0) begin
+      fail("the ring resets never met a table write in the crossing");
+    end
+    check_table(9, "after table writes cut by ring resets");
+    check_settings("after table writes cut by ring resets");
+    check_register(STATUS, 64'h3, 64'h3, "windows held through the ring resets");
+    release_engine();
+    wait_results();
     finish_run();
   endtask
 
@@ -1196,6 +1418,18 @@ module fennel_lfe_tb;
     check_settings("at the end");
     check_register(STATUS, 64'h3, 64'h0, "STATUS at the end");
 
+    // no fit runs and no window waits, but the hold bit is clear, so the table stays closed
+    ring_try(1'b1, TABLE + 16'd3, ~loaded_table[3], RETURNS, result, ack, value);
+    if (result != CAME_BACK || ack) begin
+      fail("table write taken with the hold bit clear and no fit running");
+    end
+    ring_try(1'b0, TABLE + 16'd3, 64'h0, RETURNS, result, ack, value);
+    if (result != CAME_BACK || ack) begin
+      fail("table read taken with the hold bit clear and no fit running");
+    end
+    hold_engine();
+    check_register(TABLE + 16'd3, 64'hFFFF_FFFF_FFFF_FFFF, loaded_table[3], "after a table write refused with the hold bit clear");
+
     if (live_during_fit == 0) begin
       fail("no setting change landed during a fit");
     end
@@ -1271,6 +1505,112 @@ module fennel_lfe_tb;
       wait_results();
     end
     $display("backpressure: %0d long stalls", u_sink.long_stalls);
+    finish_run();
+  endtask
+
+  // a LIMITS write swept over the start of a fit of the calib window, whose groups 0 and 1 differ only in
+  // LIMITS, so every result is that of group 0 or, under the tag of group 0, that of group 1
+  logic [64:0] race_window [$];
+  logic [64:0] race_old [$];
+  logic [64:0] race_new [$];
+  logic [63:0] race_limits [2];
+  int race_offsets [$];
+  int race_choices [$];
+
+  // the window's last beat comes offset core cycles after the frame's first byte
+  task automatic race_step(int offset);
+    int result;
+    bit ack;
+    logic [63:0] value;
+    longint first;
+    bit ok;
+
+    fork
+      ring_try(1'b1, LIMITS, race_limits[1], RETURNS, result, ack, value);
+      begin
+        @(negedge clk);
+        while (!ring_in_valid) begin
+          @(negedge clk);
+        end
+        first = u_source.edge_count;
+        u_sink.expect_either(race_old, race_new, $sformatf("window ending %0d cycles after a LIMITS frame", offset));
+        foreach (race_window[i]) begin
+          u_source.push(race_window[i], i == 0 ? first + offset - (race_window.size() - 1) : 0);
+        end
+      end
+    join
+    if (result != CAME_BACK || !ack) begin
+      fail($sformatf("offset %0d: LIMITS write not taken", offset));
+    end
+    u_sink.wait_drained(fit_limit, ok);
+    if (u_sink.choices.size() == 0) begin
+      return;
+    end
+    race_offsets.push_back(offset);
+    race_choices.push_back(u_sink.choices.pop_front());
+    ring_write(LIMITS, race_limits[0]);
+  endtask
+
+  task automatic run_write_race();
+    int last_old = -1;
+    int first_new = -1;
+
+    reset_all();
+    open_case("calib");
+    if (case_ok) begin
+      load_group(1);
+    end
+    if (case_ok) begin
+      race_limits[1] = u_case.settings[0];
+      u_case.result(0, race_new);
+      load_group(0);
+    end
+    if (!case_ok) begin
+      finish_run();
+      return;
+    end
+    race_limits[0] = u_case.settings[0];
+    u_case.result(0, race_old);
+    u_case.window(0, race_window);
+    race_new[0][31:0] = race_old[0][31:0];
+    configure();
+
+    // coarse steps, then fine ones up to the first new result
+    for (int offset = 96; offset <= 240; offset += 16) begin
+      race_step(offset);
+    end
+    foreach (race_offsets[i]) begin
+      if (race_choices[i] == 0) begin
+        last_old = race_offsets[i];
+      end else if (first_new < 0) begin
+        first_new = race_offsets[i];
+      end
+    end
+    if (last_old < 0 || first_new < 0) begin
+      fail($sformatf("the sweep never crossed the write (last old result at %0d, first new at %0d)", last_old, first_new));
+    end else begin
+      for (int offset = first_new - 14; offset < first_new; offset += 2) begin
+        race_step(offset);
+      end
+    end
+
+    // a fit that copied the settings before the write gives the old result and one after it the new
+    // result, give or take the cycle or two that the crossing adds
+    last_old = -1;
+    first_new = 1000000;
+    foreach (race_offsets[i]) begin
+      if (race_choices[i] == 0 && race_offsets[i] > last_old) begin
+        last_old = race_offsets[i];
+      end
+      if (race_choices[i] == 1 && race_offsets[i] < first_new) begin
+        first_new = race_offsets[i];
+      end
+    end
+    $display("write_race: %0d steps, old limits up to %0d cycles, new limits from %0d cycles", race_offsets.size(),
+             last_old, first_new);
+    if (last_old > first_new + 3) begin
+      fail($sformatf("old limits at %0d cycles after new ones at %0d", last_old, first_new));
+    end
     finish_run();
   endtask
 
@@ -1438,6 +1778,7 @@ module fennel_lfe_tb;
       "idle": run_idle();
       "quarter": run_quarter();
       "core_reset": run_core_reset();
+      "solver_reset": run_solver_reset();
       "ring_reset": run_ring_reset();
       "config": run_config();
       "malformed": run_malformed();
@@ -1448,6 +1789,7 @@ module fennel_lfe_tb;
         finish_run();
       end
       "crossing": run_crossing();
+      "write_race": run_write_race();
       default: begin
         $display("BENCH FAIL: unknown +test=%s", test);
         $finish;

@@ -13,8 +13,8 @@ module tb_axis_checker #(
 );
 
   // the reset synchronizer lets the port act for a few edges after rst_n changes
-  localparam int ENTRY_GRACE = 4;
-  localparam int EXIT_QUIET = 2;
+  localparam int ENTRY_GRACE = 3;
+  localparam int EXIT_QUIET = 3;
 
   int errors = 0;
   longint edge_count = 0;

@@ -29,6 +29,11 @@ module tb_result_sink (
   string expect_label [$];
   logic [64:0] cut_reference [$];
 
+  // a second result that is also right, and which of the two came, for each result that has one
+  logic [64:0] other_beats [$];
+  int other_length [$];
+  int choices [$];
+
   // the packet being received
   logic [64:0] packet [$];
   int packet_length = 0;
@@ -73,6 +78,16 @@ module tb_result_sink (
     end
     expect_length.push_back(result.size());
     expect_label.push_back(label);
+    other_length.push_back(0);
+  endfunction
+
+  function automatic void expect_either(logic [64:0] first [$], logic [64:0] second [$], string label);
+    expect_result(first, label);
+    void'(other_length.pop_back());
+    foreach (second[i]) begin
+      other_beats.push_back(second[i]);
+    end
+    other_length.push_back(second.size());
   endfunction
 
   function automatic int outstanding();
@@ -90,6 +105,8 @@ module tb_result_sink (
     expect_beats.delete();
     expect_length.delete();
     expect_label.delete();
+    other_beats.delete();
+    other_length.delete();
   endfunction
 
   function automatic void clear_history();
@@ -167,10 +184,24 @@ module tb_result_sink (
     end
   endfunction
 
+  function automatic bit same_packet(logic [64:0] beats [$]);
+    if (beats.size() != packet.size()) begin
+      return 1'b0;
+    end
+    foreach (beats[i]) begin
+      if (beats[i] != packet[i]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void check_against_expected();
     int length;
+    int second_length;
     string label;
     logic [64:0] expected [$];
+    logic [64:0] second [$];
 
     if (expect_length.size() == 0) begin
       fail($sformatf("unexpected result with header %h", packet[0][63:0]));
@@ -180,6 +211,17 @@ module tb_result_sink (
     label = expect_label.pop_front();
     for (int i = 0; i < length; i++) begin
       expected.push_back(expect_beats.pop_front());
+    end
+    second_length = other_length.pop_front();
+    for (int i = 0; i < second_length; i++) begin
+      second.push_back(other_beats.pop_front());
+    end
+    if (second_length > 0) begin
+      if (same_packet(second)) begin
+        choices.push_back(1);
+        return;
+      end
+      choices.push_back(0);
     end
 
     if (packet[0][31:0] != expected[0][31:0]) begin
