@@ -171,11 +171,14 @@ def calib(table):
     case = Case("calib")
     single = image([(4.3, 3.6, 4000.0)], 10.0, 201)
     triple = image([(2.0, 2.0, 5000.0), (6.5, 2.5, 4000.0), (4.0, 6.6, 3000.0)], 10.0, 202)
+    double = image([(2.6, 3.2, 4500.0), (6.1, 5.6, 3500.0)], 10.0, 203)
     runs = [
         (single, fm.config(limit=(1, 10, 10), max_em=1, tol=0, gain=GAIN), 1, [1]),
         (single, fm.config(limit=(4, 10, 10), max_em=1, tol=0, gain=GAIN), 1, [4]),
         (triple, fm.config(limit=(1, 1, 1), max_em=3, tol=0, threshold=MINUS_INFINITY, gain=GAIN), 3, [1, 1, 1]),
         (triple, fm.config(limit=(1, 1, 4), max_em=3, tol=0, threshold=MINUS_INFINITY, gain=GAIN), 3, [1, 1, 4]),
+        (double, fm.config(limit=(1, 1, 10), max_em=2, tol=0, threshold=MINUS_INFINITY, gain=GAIN), 2, [1, 1]),
+        (double, fm.config(limit=(1, 4, 10), max_em=2, tol=0, threshold=MINUS_INFINITY, gain=GAIN), 2, [1, 4]),
     ]
     for raw, cfg, count, updates in runs:
         case.group(table, cfg)

@@ -700,10 +700,27 @@ module fennel_lfe_tb;
 
   // runs
 
+  // each calib pair differs only in the iteration limit at m emitters, which is 3 higher in its second group
+  localparam int CALIB_GROUPS = 6;
+
+  function automatic int calib_pair(int m);
+    return m == 1 ? 0 : (m == 2 ? 4 : 2);
+  endfunction
+
+  function automatic string emitter_name(int m);
+    return m == 1 ? "one_emitter" : (m == 2 ? "two_emitters" : "three_emitters");
+  endfunction
+
   task automatic run_workload();
-    longint latency [4];
+    longint latency [CALIB_GROUPS];
+    longint extra;
+    int first;
     longint sum_cycles = 0;
     longint sum_windows = 0;
+    longint count_cycles [4] = '{0, 0, 0, 0};
+    longint count_intervals [4] = '{0, 0, 0, 0};
+    longint mix [4] = '{0, 0, 0, 0};
+    int m;
     realtime start_time = 0;
     bit ok;
 
@@ -712,10 +729,10 @@ module fennel_lfe_tb;
     // iteration cycles from single-window groups
     open_case("calib");
     if (case_ok) begin
-      if (u_case.groups != 4) begin
-        fail($sformatf("calib has %0d groups, the measurement needs 4", u_case.groups));
+      if (u_case.groups != CALIB_GROUPS) begin
+        fail($sformatf("calib has %0d groups, the measurement needs %0d", u_case.groups, CALIB_GROUPS));
       end
-      for (int k = 0; k < 4 && k < u_case.groups; k++) begin
+      for (int k = 0; k < CALIB_GROUPS && k < u_case.groups; k++) begin
         load_group(k);
         if (!case_ok) begin
           break;
@@ -737,14 +754,20 @@ module fennel_lfe_tb;
         end
       end
       if (total_errors() == 0) begin
-        if ((latency[1] - latency[0]) % 3 != 0 || (latency[3] - latency[2]) % 3 != 0) begin
-          note("a latency difference is not a multiple of three iterations");
+        for (int count = 1; count <= 3; count++) begin
+          first = calib_pair(count);
+          extra = latency[first + 1] - latency[first];
+          if (extra <= 0) begin
+            fail($sformatf("calib groups %0d and %0d: the latency does not grow with the iteration limit", first,
+                           first + 1));
+          end else begin
+            if (extra % 3 != 0) begin
+              note($sformatf("calib groups %0d and %0d differ by %0d cycles, not a multiple of three iterations",
+                             first, first + 1, extra));
+            end
+            $display("FIGURE iteration_cycles_%s %0d", emitter_name(count), extra / 3);
+          end
         end
-        if (latency[1] <= latency[0] || latency[3] <= latency[2]) begin
-          fail("calib latencies do not grow with the iteration limit");
-        end
-        $display("FIGURE iteration_cycles_one_emitter %0d", (latency[1] - latency[0]) / 3);
-        $display("FIGURE iteration_cycles_three_emitters %0d", (latency[3] - latency[2]) / 3);
       end
     end
 
@@ -769,6 +792,16 @@ module fennel_lfe_tb;
           sum_cycles += u_sink.first_beat_edges[u_sink.first_beat_edges.size() - 1] - u_sink.first_beat_edges[0];
           sum_windows += u_sink.first_beat_edges.size() - 1;
         end
+
+        // each interval is charged to the result that ends it
+        foreach (u_sink.first_beat_emitters[i]) begin
+          m = u_sink.first_beat_emitters[i];
+          mix[m]++;
+          if (i > 0) begin
+            count_cycles[m] += u_sink.first_beat_edges[i] - u_sink.first_beat_edges[i - 1];
+            count_intervals[m]++;
+          end
+        end
       end
       if (sum_windows == 0) begin
         fail("the workload gives no window rate (it needs a group of two windows or more)");
@@ -776,6 +809,20 @@ module fennel_lfe_tb;
         $display("FIGURE workload_start_ns %0d", longint'(start_time));
         $display("FIGURE workload_end_ns %0d", longint'(u_sink.last_beat_time));
         $display("FIGURE window_cycles %0d", (sum_cycles + sum_windows / 2) / sum_windows);
+      end
+
+      $display("workload mix: %0d results with no emitter, %0d with one, %0d with two, %0d with three", mix[0],
+               mix[1], mix[2], mix[3]);
+      $display("workload intervals by the later result: %0d with no emitter, %0d with one, %0d with two, %0d with three",
+               count_intervals[0], count_intervals[1], count_intervals[2], count_intervals[3]);
+      for (int count = 1; count <= 3; count++) begin
+        if (count_intervals[count] == 0) begin
+          fail($sformatf("no workload result with %0d emitters follows another, so window_cycles_%s is not measured",
+                         count, emitter_name(count)));
+        end else begin
+          $display("FIGURE window_cycles_%s %0d", emitter_name(count),
+                   (count_cycles[count] + count_intervals[count] / 2) / count_intervals[count]);
+        end
       end
     end
     finish_run();
@@ -1016,8 +1063,8 @@ module fennel_lfe_tb;
 
     reset_all();
     open_case("calib");
-    if (case_ok && u_case.groups != 4) begin
-      fail($sformatf("calib has %0d groups, the run needs 4", u_case.groups));
+    if (case_ok && u_case.groups != CALIB_GROUPS) begin
+      fail($sformatf("calib has %0d groups, the run needs %0d", u_case.groups, CALIB_GROUPS));
       case_ok = 1'b0;
     end
     for (int k = 2; case_ok && k < 4; k++) begin

@@ -47,6 +47,7 @@ module tb_result_sink (
   longint beats = 0;
   longint last_beat_edge = 0;
   longint first_beat_edges [$];
+  int first_beat_emitters [$];
   realtime last_beat_time = 0;
 
   initial begin
@@ -111,6 +112,7 @@ module tb_result_sink (
 
   function automatic void clear_history();
     first_beat_edges.delete();
+    first_beat_emitters.delete();
   endfunction
 
   task automatic wait_drained(longint timeout_edges, output bit ok);
@@ -278,6 +280,7 @@ module tb_result_sink (
     if (packet.size() == 0) begin
       packet_length = 2 + 2 * beat[41:40];
       first_beat_edges.push_back(edge_count);
+      first_beat_emitters.push_back(int'(beat[41:40]));
     end
     packet.push_back(beat);
 
