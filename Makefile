@@ -94,23 +94,38 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png
 	exit $$status
 
 # hand-off views
-# Each corner's Liberty is written in a session of its own, because with several corners loaded the
-# timing model takes the slow clock-to-output at every corner.
+# Each corner's Liberty is written in a session of its own, because with several corners loaded the timing
+# model takes the slow clock-to-output at every corner. The kit has one set of extraction rules, so the three
+# corners' SPEF files are equal in content.
 VIEWS_DIR := build/views
+VIEW_CORNERS := slow typical fast
 views: $(BUILD_DIR)/final/final.gds
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	for corner in slow typical fast; do \
-	    VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_MODE=func \
-	        $(call ROUTER,flow/views.tcl,$(VIEWS_DIR)/$$corner.log) > /dev/null; \
-	    flow/check_log.sh $(VIEWS_DIR)/$$corner.log; \
-	done
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow VIEW_MODE=shift \
-	    $(call ROUTER,flow/views.tcl,$(VIEWS_DIR)/shift.log) > /dev/null
-	flow/check_log.sh $(VIEWS_DIR)/shift.log
+	mkdir -p $(VIEWS_DIR)/work
 	cp $(BUILD_DIR)/final/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(BUILD_DIR)/final/final.v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(BUILD_DIR)/final/final.slow.spef $(VIEWS_DIR)/$(DESIGN).spef
+	cp $(BUILD_DIR)/final/final.slow.spef $(VIEWS_DIR)/$(DESIGN)_slow.spef
+	cp $(BUILD_DIR)/final/final.slow.spef $(VIEWS_DIR)/$(DESIGN)_typical.spef
+	cp $(BUILD_DIR)/final/final.fast.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef
+	for mode in func shift; do \
+	    for corner in $(VIEW_CORNERS); do \
+	        session=$(VIEWS_DIR)/work/$${mode}_$$corner; \
+	        VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	            $(call ROUTER,flow/views.tcl,$$session.log) > /dev/null; \
+	        flow/check_log.sh $$session.log; \
+	        python3 scripts/ship_views.py sdc $$session.sdc --latency $$session.latency \
+	            --source constraints/$$mode.sdc --design $(DESIGN) --mode $$mode --corner $$corner \
+	            -o $(VIEWS_DIR)/$(DESIGN)_$${mode}_$$corner.sdc; \
+	        if [ $$mode = func ]; then \
+	            python3 scripts/ship_views.py liberty $(VIEWS_DIR)/$(DESIGN)_$$corner.lib --ports $$session.ports; \
+	        fi; \
+	    done; \
+	done
+	python3 scripts/check_sdc.py $(VIEWS_DIR)/$(DESIGN)_*_*.sdc --netlist $(VIEWS_DIR)/$(DESIGN).v \
+	    --liberty "$(SLOW_LIBS) $(MACRO_LIBS)" --work $(VIEWS_DIR)/work
+	for corner in $(VIEW_CORNERS); do \
+	    python3 scripts/check_views.py --views $(VIEWS_DIR) --corner $$corner; \
+	done
 
 # checks
 early: $(BUILD_DIR)/place/place.odb

@@ -47,7 +47,116 @@ two windows and then holds ``s_axis_tready`` low.
 Views
 -----
 
-``make views`` builds the hand-off views into ``build/views``: GDS, LEF,
-Liberty for the slow, typical and fast corners, the netlist, SPEF and the SDC
-of each mode. Figures that rest on the SRAMs' typical-only Liberty are
-estimates.
+``make views`` writes the hand-off views of the routed database into
+``build/views``. The timing views come in three corners, built from the kit's
+standard-cell Liberty at each corner and the SRAMs' one typical Liberty at all
+three.
+
+  ===============================  ==========================================
+  file                             contents
+  ===============================  ==========================================
+  ``fennel_lfe.gds``               layout, with empty SRAM cells
+  ``fennel_lfe.lef``               abstract, 216.054 x 136.620 um, signal
+                                   pins on M5
+  ``fennel_lfe.v``                 routed netlist
+  ``fennel_lfe_CORNER.lib``        timing model, ``slow``, ``typical`` or
+                                   ``fast``
+  ``fennel_lfe_CORNER.spef``       parasitics of the corner
+  ``fennel_lfe_MODE_CORNER.sdc``   constraints of ``func`` or ``shift`` at the
+                                   corner
+  ===============================  ==========================================
+
+  =========  ==================  ==============  ===================
+  corner     standard cells      SRAMs           parasitics
+  =========  ==================  ==============  ===================
+  slow       SS                  typical, 10%    the kit's one rule
+                                 derate          set
+  typical    TT                  typical, 10%    the same
+                                 derate
+  fast       FF                  typical, 10%    the same
+                                 derate
+  =========  ==================  ==============  ===================
+
+The kit has one set of extraction rules, so the three SPEF files are equal in
+content. Each is still read by its own corner's session.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written in a timer session of its own. With several
+corners loaded, the model takes the slow clock-to-output at every corner and
+hides hold misses at the top. The model is written from the functional
+constraints without their ``set_driving_cell`` lines, because the driver of
+``clk`` would otherwise be counted into every arc.
+
+The setup and hold checks at the input pins already hold the block's own
+derates. The clock-to-output arcs are cell delays without them, so the top
+must derate the model's cell delays by the block's 5% (0.95 early, 1.05 late),
+as the shipped SDC does. Without that derate the clock-to-output of
+``m_axis_tvalid`` at the slow corner comes out 18 ps short.
+
+Constraints
+~~~~~~~~~~~
+
+The shipped SDC is standard SDC that a plain timer reads with the netlist and
+nothing else. It names no pin inside the block. The port budgets in the
+block's own constraints follow the clock tree, so in the shipped SDC they are
+set against copies of the clocks, ``clk_ports`` and ``ring_clk_ports``. A
+copy's source latency is the early and late arrival of its clock at the
+register nearest the mean of the tree, which differs by corner, so each mode
+has one SDC for each corner. The latency is source latency because the
+resets' max-delay exceptions ignore clock latency, and source latency stays
+in those paths as the block's own constraints have it. Each exception keeps
+the reason that the block's constraints give for it.
+
+Against the block's own figures, a plain timer with the shipped SDC, netlist
+and SPEF gives the inputs the same slack within 6 ps. The outputs get 5 to
+21 ps less, because a port clock shares no part of the tree with the
+launching register and so earns no common-path credit.
+
+``make views`` fails where a shipped SDC sources a file, uses a Tcl variable
+or command that is not SDC, leaves a port without a delay, clock or case
+analysis, or draws a warning or error from a plain timer
+(``scripts/check_sdc.py``).
+
+Integration check
+~~~~~~~~~~~~~~~~~
+
+``scripts/check_views.py --corner CORNER`` loads the LEF and the corner's
+Liberty into a fresh timer, with a top of one ``fennel_lfe`` instance whose
+ports are driven and loaded as the shipped SDC drives and loads them. The top
+takes the clocks, port clocks, exceptions and global derates from the shipped
+SDC and sets these budgets itself.
+
+  ==========================  ========  ===========  =============  ===========
+  ports                       clock     input delay  output delay   min delay
+  ==========================  ========  ===========  =============  ===========
+  stream inputs and outputs   clk       450 ps       450 ps         0
+  ring inputs and outputs     ring_clk  5000 ps      5000 ps        0
+  scan inputs and outputs     clk       100 ps       100 ps         0
+  ``rst_n``                   clk       0                           0
+  ``ring_rst_n``              ring_clk  0                           0
+  ==========================  ========  ===========  =============  ===========
+
+The check fails when a view or the block's figures are missing, when the LEF
+and Liberty pins differ, when the shipped SDC's budget differs from the table,
+when a port that the block times has no check in the top, on negative slack,
+and when a port's slack in the top is more than 5 ps above or 30 ps below the
+block's own figure. ``make views`` runs it at all three corners.
+
+Caveats
+~~~~~~~
+
+* The SRAMs have a typical Liberty only, used at every corner with a 10%
+  derate. Figures that rest on it are estimates. In the timing models that is
+  the ``minimum_period`` of ``clk``, which covers the paths through the SRAMs
+  and is marked in the file. No port's path starts or ends at an SRAM, so no
+  port figure is an estimate. The views sessions check this for every port.
+* The kit has no SRAM layout. The GDS holds empty cells for the SRAMs, so a
+  DRC or LVS run at the top sees them as black boxes.
+* ``rst_n``, ``ring_rst_n`` and, in functional mode, ``scan_in[7]`` are timed
+  by max-delay exceptions that ignore clock latency. The timing model holds
+  the clock latency inside its arcs, where the exception can't take it out,
+  so the top shows 110 to 220 ps more setup slack on them than the block has.
+  Take the block's own figures for these ports.
+* The shift mode has constraints but no timing model.
