@@ -1,6 +1,6 @@
 #!/bin/bash
 # usage: tests/unit/run.sh [unit..]   (units: fp32_model rcp_log_model fp_pkg fp_add fp_mul fp_divsqrt rcp_log,
-# and every tests/unit/NAME.sh by its NAME)
+# every tests/unit/NAME.sh by its NAME, and mutants, which runs tests/unit/mutants/run.sh)
 # CORRUPT=n flips the expected value of vector n, CORRUPT_TABLE=n an entry of the ln table; either must fail
 set -u
 export PYTHONDONTWRITEBYTECODE=1
@@ -17,6 +17,7 @@ if [ ${#units[@]} -eq 0 ]; then
       units+=("$name")
     fi
   done
+  units+=(mutants)
 fi
 
 common=("$root/rtl/fp_pkg.sv" "$root/rtl/cg_cell.sv" "$root/tests/models/ICGx1_ASAP7_75t_L.sv")
@@ -94,6 +95,16 @@ run_sim() {
   echo "PASS $name: ${summary#SUMMARY $name }"
 }
 
+run_script() {
+  local name=$1
+  local script=$2
+  if "$script" > "$out/$name.script.log" 2>&1; then
+    echo "PASS $name: $(tail -1 "$out/$name.script.log")"
+  else
+    fail "$name" "$(tail -1 "$out/$name.script.log"), see $out/$name.script.log"
+  fi
+}
+
 for unit in "${units[@]}"; do
   case $unit in
     fp32_model) run_model fp32_model test_fp32_model.py ;;
@@ -106,13 +117,10 @@ for unit in "${units[@]}"; do
     fp_divsqrt) run_sim fp_divsqrt tb_fp_divsqrt "${common[@]}" "$root/rtl/fp_divsqrt.sv" \
                   "$root/tests/unit/tb_fp_divsqrt.sv" -- ;;
     rcp_log) run_sim rcp_log tb_rcp_log "${common[@]}" "$root/rtl/rcp_log.sv" "$root/tests/unit/tb_rcp_log.sv" -- ;;
+    mutants) run_script mutants "$root/tests/unit/mutants/run.sh" ;;
     *)
       if [ -x "$root/tests/unit/$unit.sh" ]; then
-        if "$root/tests/unit/$unit.sh" > "$out/$unit.script.log" 2>&1; then
-          echo "PASS $unit: $(tail -1 "$out/$unit.script.log")"
-        else
-          fail "$unit" "$(tail -1 "$out/$unit.script.log"), see $out/$unit.script.log"
-        fi
+        run_script "$unit" "$root/tests/unit/$unit.sh"
       else
         fail "$unit" "unknown unit"
       fi
