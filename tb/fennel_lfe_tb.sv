@@ -643,6 +643,8 @@ module fennel_lfe_tb;
   endfunction
 
   // every group of a case: hold, configure, stream, check
+  int quiet_checks = 0;
+
   task automatic run_case(string name);
     open_case(name);
     for (int k = 0; case_ok && k < u_case.groups; k++) begin
@@ -653,6 +655,12 @@ module fennel_lfe_tb;
       configure();
       for (int w = 0; w < u_case.windows(); w++) begin
         queue_window(w);
+
+        // windows after a failed fit wait until the macros have been seen disabled with the block empty
+        if (u_case.result_status(w) == 8'h02) begin
+          wait_results();
+          check_quiet($sformatf("after the failed fit of %s g%0d w%0d tag %h", name, k, w, u_case.window_tag(w)));
+        end
       end
       wait_results();
     end
@@ -835,6 +843,39 @@ module fennel_lfe_tb;
               fakeregfile_32x46_activity::enabled_cycles};
   endfunction
 
+  function automatic void check_disabled(string macros [$], longint unsigned counts_before [$],
+                                         longint unsigned counts_after [$], string what);
+    if (macros.size() != MACROS || counts_after.size() != MACROS) begin
+      fail($sformatf("%0d SRAM models give their paths and %0d their counts, %0d expected", macros.size(),
+                     counts_after.size(), MACROS));
+    end
+    foreach (counts_after[m]) begin
+      if (counts_after[m] != counts_before[m]) begin
+        fail($sformatf("%s enabled in %0d cycles %s", macros[m], counts_after[m] - counts_before[m], what));
+      end
+    end
+  endfunction
+
+  // with no window in the block and no register access, every SRAM macro stays disabled
+  localparam int QUIET_CYCLES = 4000;
+
+  task automatic check_quiet(string what);
+    string macros [$];
+    longint unsigned enabled_before [$];
+    longint unsigned enabled_after [$];
+
+    if (u_sink.outstanding() != 0 || u_source.pending() != 0 || u_ring.in_flight() != 0) begin
+      fail($sformatf("%s: %0d results, %0d window beats and %0d ring frames still pending", what,
+                     u_sink.outstanding(), u_source.pending(), u_ring.in_flight()));
+      return;
+    end
+    macro_enables(macros, enabled_before);
+    repeat (QUIET_CYCLES) @(posedge clk);
+    macro_enables(macros, enabled_after);
+    check_disabled(macros, enabled_before, enabled_after, what);
+    quiet_checks++;
+  endtask
+
   task automatic run_idle();
     logic [63:0] status;
     realtime start_time;
@@ -864,15 +905,7 @@ module fennel_lfe_tb;
       fail($sformatf("%0d result beats while idle, only the reset notice was expected", u_sink.beats - 1));
     end
     macro_enables(macros, enabled_after);
-    if (macros.size() != MACROS || enabled_after.size() != MACROS) begin
-      fail($sformatf("%0d SRAM models give their paths and %0d their counts, %0d expected", macros.size(),
-                     enabled_after.size(), MACROS));
-    end
-    foreach (enabled_after[m]) begin
-      if (enabled_after[m] != enabled_before[m]) begin
-        fail($sformatf("%s enabled in %0d cycles while idle", macros[m], enabled_after[m] - enabled_before[m]));
-      end
-    end
+    check_disabled(macros, enabled_before, enabled_after, "while idle");
     ring_read(STATUS, status);
     if (status != 64'd0) begin
       fail($sformatf("STATUS reads %h while running with no windows", status));
@@ -1488,6 +1521,22 @@ module fennel_lfe_tb;
     finish_run();
   endtask
 
+  // every fit of the pivot case fails at its first pivot. The case goes first, so the run ends on a kept
+  // fit and numeric group 0 finds its table loaded.
+  task automatic run_numeric();
+    reset_all();
+    run_case("pivot");
+    if (case_ok && quiet_checks != u_case.windows()) begin
+      fail($sformatf("%0d of the %0d pivot windows were followed by a quiet stretch", quiet_checks, u_case.windows()));
+    end
+    run_case("numeric");
+    if (case_ok) begin
+      check_quiet("after the last numeric result");
+    end
+    $display("numeric: %0d quiet stretches of %0d cycles", quiet_checks, QUIET_CYCLES);
+    finish_run();
+  endtask
+
   task automatic run_malformed();
     logic [7:0] bytes [$];
     int ticket;
@@ -1830,11 +1879,7 @@ module fennel_lfe_tb;
       "config": run_config();
       "malformed": run_malformed();
       "backpressure": run_backpressure();
-      "numeric": begin
-        reset_all();
-        run_case("numeric");
-        finish_run();
-      end
+      "numeric": run_numeric();
       "crossing": run_crossing();
       "write_race": run_write_race();
       default: begin

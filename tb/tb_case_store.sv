@@ -232,6 +232,10 @@ module tb_case_store;
     end
   endfunction
 
+  function automatic logic [7:0] result_status(int w);
+    return result_beats[result_start[w]][39:32];
+  endfunction
+
   function automatic void result(int w, ref logic [64:0] beats [$]);
     beats.delete();
     for (int i = 0; i < result_length[w]; i++) begin
