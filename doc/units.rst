@@ -163,6 +163,13 @@ Parameter ``LANES``.
   ``lane_rd_data``            in   ``[LANES-1:0][31:0]``
   ==========================  ===  ============================================
 
+``start`` may be raised only while ``busy`` is low. The divide and square-root
+unit cannot be abandoned, so a start during a root operation gives wrong
+results, and a start three cycles after the previous one ends the new solve a
+cycle early. fit_seq starts a solve only after ``done``. The unit testbench
+``solver_sequences`` restarts the solver after its last lane read, where a
+restart is safe.
+
 fit_seq
 -------
 
