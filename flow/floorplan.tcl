@@ -4,7 +4,9 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design $design
 read_constraints
 
-# core size from the synthesized area
+# outline
+# The die and core are fixed settings, so the outline stays put when the netlist changes. The starting
+# utilization is only logged here, and the floorplan check holds it to the target.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
@@ -16,17 +18,18 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-set core_area [expr {$cell_area / $::env(CORE_UTILIZATION)}]
-set row_height 0.27
-set site_width 0.054
-set core_height [expr {$row_height * ceil(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height)}]
-set core_width [expr {$site_width * ceil($core_height * $::env(CORE_ASPECT) / $site_width)}]
-set margin $::env(CORE_MARGIN)
-puts "floorplan: cells and macros [format %.1f $cell_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um"
+lassign $::env(CORE_AREA) left bottom right top
+set core_width [expr {$right - $left}]
+set core_height [expr {$top - $bottom}]
+set rows [expr {$core_height / 0.27}]
+set sites [expr {$core_width / 0.054}]
+if {abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
+    fail "core $core_width x $core_height um is not a whole number of rows and sites"
+}
+puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um, starting utilization %.2f%% against %.0f%%" \
+    $cell_area $core_width $core_height [expr {100 * $cell_area / ($core_width * $core_height)}] [expr {100 * $::env(CORE_UTILIZATION)}]]
 
-initialize_floorplan -site $::env(SITE) \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+initialize_floorplan -site $::env(SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 

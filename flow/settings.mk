@@ -36,9 +36,12 @@ export SYNTH_UNIT_MIN_SIZE := 500
 export SYNTH_LEAK_PRICE := 0.15
 
 # floorplan
+# The outline is frozen. Its core was sized from the synthesized area at 54% and 1.6:1, and the floorplan
+# check now holds the starting utilization to that target within one point.
+export DIE_AREA := 0 0 216.054 136.620
+export CORE_AREA := 2.16 2.16 213.894 134.460
 export CORE_UTILIZATION := 0.54
 export CORE_ASPECT := 1.6
-export CORE_MARGIN := 2.16
 export NORTH_CHANNEL := 10
 export NORTH_CHANNEL_MIN := 6
 export MACRO_HALO := 2.16

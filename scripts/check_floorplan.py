@@ -172,8 +172,8 @@ def main():
     arguments = parser.parse_args()
 
     environment = {}
-    for key in ("CORE_UTILIZATION", "CORE_ASPECT", "SIGNAL_LAYERS", "MACRO_HALO", "MACRO_PIN_STRIP",
-                "TECH_LEF", "CELL_LEFS", "MACRO_LEFS", "TAP_CELL", "SCAN_CHAINS"):
+    for key in ("DIE_AREA", "CORE_AREA", "CORE_UTILIZATION", "CORE_ASPECT", "SIGNAL_LAYERS", "MACRO_HALO",
+                "MACRO_PIN_STRIP", "TECH_LEF", "CELL_LEFS", "MACRO_LEFS", "TAP_CELL", "SCAN_CHAINS"):
         if key not in os.environ:
             raise SystemExit(f"check_floorplan: {key} is not set; run it through make")
         environment[key] = os.environ[key]
@@ -183,8 +183,19 @@ def main():
     placed = read_def(arguments.placed, row_height)
     check = Check()
 
-    # utilization and aspect
+    # outline
+    die = tuple(float(value) for value in environment["DIE_AREA"].split())
+    core = tuple(float(value) for value in environment["CORE_AREA"].split())
+    for label, design in (("floorplan", floorplan), ("placed", placed)):
+        check.expect(all(abs(got - want) < 0.001 for got, want in zip(design["die"], die)),
+                     f"{label} die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um as set",
+                     "DEF has ({:.3f} {:.3f}) ({:.3f} {:.3f})".format(*design["die"]))
     left, bottom, right, top = core_box(floorplan)
+    check.expect(all(abs(got - want) < 0.001 for got, want in zip((left, bottom, right, top), core)),
+                 f"rows fill the core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um as set",
+                 f"rows span ({left:.3f} {bottom:.3f}) ({right:.3f} {top:.3f})")
+
+    # utilization and aspect
     width, height = right - left, top - bottom
     missing = sorted({entry[0] for entry in floorplan["components"].values() if entry[0] not in sizes})
     check.expect(not missing, "every master has a LEF size", ", ".join(missing[:5]))
@@ -192,7 +203,10 @@ def main():
                if entry[0] in sizes and entry[0] != environment["TAP_CELL"])
     target = float(environment["CORE_UTILIZATION"])
     utilization = used / (width * height)
-    check.expect(abs(utilization - target) <= 0.01, f"starting utilization {utilization:.3f} against {target}")
+    print(f"FIGURE starting_utilization_pct {100 * utilization:.2f}")
+    check.expect(abs(utilization - target) <= 0.01,
+                 f"starting utilization {100 * utilization:.2f}% against {100 * target:.0f}%, at most one point off",
+                 f"{used:.1f} um2 of cells and macros in {width * height:.1f} um2 of core")
     aspect = width / height
     check.expect(abs(aspect - float(environment["CORE_ASPECT"])) <= 0.02 and width > height,
                  f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f} with the long edge north")

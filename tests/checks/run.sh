@@ -75,4 +75,14 @@ PYTHON
 expect_failure floorplan_broken_chain "^FAIL .*scan flops in a chain" \
   make -s check-floorplan CHECK_DEF="$out/floorplan_broken_chain.def"
 
+# frozen outline: the placed layout on a die one macro halo wider
+python3 - build/fennel_lfe/place/place.def "$out/floorplan_moved_die.def" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+moved, count = re.subn(r"DIEAREA \( 0 0 \) \( (\d+) ", lambda match: f"DIEAREA ( 0 0 ) ( {int(match.group(1)) + 2160} ", text, count=1)
+open(sys.argv[2], "w").write(moved if count else "")
+PYTHON
+expect_failure floorplan_moved_die "^FAIL  placed die" \
+  make -s check-floorplan CHECK_DEF="$out/floorplan_moved_die.def"
+
 exit $wrong
