@@ -30,17 +30,26 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # SRAM grids
 # The macros bring their supplies as horizontal M4 stripes. Own M5 straps over each one land on every
 # stripe whatever the macro's width, and reach the core grid through M6.
+proc memory_grid {name cells halo} {
+    define_pdn_grid -name $name -macro -cells $cells -voltage_domains CORE -orient {R0 MY MX R180} -halo $halo
+    add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+    add_pdn_connect -grid $name -layers {M4 M5}
+    add_pdn_connect -grid $name -layers {M5 M6}
+}
+
 set memories {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend memories [[$inst getMaster] getName]
     }
 }
-define_pdn_grid -name memories -macro -cells [lsort -unique $memories] -voltage_domains CORE \
-    -orient {R0 MY MX R180} -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+set memories [lsort -unique $memories]
+memory_grid memories [lsearch -all -inline -exact -not $memories fakeregfile_32x46] {0.5 0.5 0.5 0.5}
+
+# The register files end 18.96 um up on the south edge, and the VSS strap of M6 above them starts at
+# 19.296 um. A top halo of 0.5 um started the core's M5 straps at 19.532 um, too late for a via onto that
+# strap (PDN-0110), so their top halo is 0.2 um.
+memory_grid files fakeregfile_32x46 {0.5 0.5 0.5 0.2}
 
 pdngen
 
