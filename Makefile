@@ -57,7 +57,7 @@ $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,scan,$(BUILD_DIR)/floorplan/floorplan.odb))
 $(eval $(call layout_stage,pdn,$(BUILD_DIR)/scan/scan.odb))
 $(eval $(call layout_stage,place,$(BUILD_DIR)/pdn/pdn.odb))
-BACKEND_INPUTS := flow/backend.mk flow/backend.tcl
+BACKEND_INPUTS := flow/backend.mk flow/backend.tcl flow/extract.tcl
 $(eval $(call layout_stage,stitch,$(BUILD_DIR)/place/place.odb $(BACKEND_INPUTS)))
 $(eval $(call layout_stage,cts,$(BUILD_DIR)/stitch/stitch.odb $(BACKEND_INPUTS) constraints/shift.sdc))
 $(eval $(call layout_stage,route,$(BUILD_DIR)/cts/cts.odb $(BACKEND_INPUTS)))

@@ -3,6 +3,11 @@ source /opt/signoff/sdc.tcl
 set_units -time ps -capacitance fF
 
 # clocks
+# The tester drives both clocks with their rising edges together, so they are timed as one synchronous
+# pair, for setup and hold on their propagated trees. Chain 7 passes from the ring flops to the core flops
+# through the lockup latch on ring_clk, which opens on the falling edge and so leaves the first core flop
+# about half a period of setup and of hold. The handshake paths between the two clocks are timed the same
+# way, and hold repair in shift mends those that the two trees leave short.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -51,17 +56,6 @@ set_input_delay {*}$ring_edge -max 5000 $ring_inputs
 set_input_delay {*}$ring_edge -min 0 $ring_inputs
 set_output_delay {*}$ring_edge -max 5000 $ring_outputs
 set_output_delay {*}$ring_edge -min 0 $ring_outputs
-
-# ring and core crossing
-# As in functional mode, the paths between the clocks outside the chains are the synchronized configuration
-# handshake, whose held data stays still while the synchronized request passes. Inside chain 7 the ring
-# segment reaches the core flops through a lockup latch on ring_clk, which holds the bit for half a shift
-# period past the ring edge. Bound both kinds to half a shift period and drop hold.
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# the return direction of the handshake, as above
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # resets
 # In shift the raw resets are held still and get the same budget as every other port, so they are timed

@@ -301,8 +301,14 @@ it, at most 32% of cells.
 Floorplan
 ---------
 
-The die is a rectangle of 1.6:1 with its long edge north, sized so that cells
-and macros fill 54% of the core after synthesis. Data flows from the
+The die is 216.054 um by 136.620 um (29,517 um2) with its long edge north,
+and the core is inset by 2.16 um, eight rows, on every side. The outline was
+sized once, from the netlist synthesized from the frozen RTL, and is now fixed,
+so that later netlists move the utilization and not the outline. Cells and
+macros came to 15,113 um2, which at 54% and 1.6:1 asks for a core of
+27,987 um2. Rounded up to whole rows of 0.27 um and sites of 0.054 um this
+gives 211.734 um by 132.300 um (490 rows of 3,921 sites). The starting
+utilization must stay within one point of 54%. Data flows from the
 north-west (stream in, window buffer) through the centre (evaluator over the
 lanes) to the east (solver, fit state) and back to the north-east (results).
 
@@ -324,9 +330,41 @@ Input stream pins take the west half of the north edge and result pins the
 east half, on M5, in the order given in :doc:`interface`. Ring, scan and test
 pins, ``clk`` and ``rst_n`` take the south edge. Macros keep a halo for hold
 buffers and sit flush with the core edge, because rows narrower than 14 um
-beside a macro get no taps. Signals route on M1 to M7. The grid has M1 and M2
-rails, M5 and M6 straps, sparse M7 straps, and M8 and M9 straps that carry the
-supply pins. SRAM clock pins hang on the register tree.
+beside a macro get no taps. Signals route on M1 to M7. SRAM clock pins hang on
+the register tree.
+
+Power grid
+----------
+
+The grid is one mesh for VDD and VSS from the M1 and M2 rails up to the M8 and
+M9 straps, which carry the block's supply pins. Each strap layer holds VDD and
+VSS straps side by side, and the offset counts from the core's lower left
+corner.
+
+  =====  ==========  ========  ========  ===================================
+  layer  width (um)  pitch     offset    role
+  =====  ==========  ========  ========  ===================================
+  M1     0.018       row       rails     cell rails
+  M2     0.018       row       rails     cell rails, vias to M5
+  M5     0.12        5.4 um    1.08 um   vertical straps
+  M6     0.288       5.4 um    1.08 um   horizontal straps
+  M7     0.544       10.8 um   5.4 um    vertical straps between signals
+  M8     1.6         10.8 um   5.4 um    supply pins
+  M9     1.6         10.8 um   5.4 um    supply pins
+  =====  ==========  ========  ========  ===================================
+
+Each SRAM macro gets M5 straps of its own at a 2.16 um pitch, which land on
+every M4 supply stripe of the macro and reach the core grid through the M6
+straps that cross it. The core grid stops 0.5 um short of each macro, except
+above the lane register files, where it stops 0.2 um short. Their tops lie at
+18.96 um and the VSS strap of M6 above them starts at 19.296 um, so only then do
+the core's M5 straps reach it with a whole via. Every via that the grid asks
+for is placed. The via arrays above M6 are spread to a cut pitch of 0.078 um on
+V6 and V7 and 0.114 um on V8, to keep their spacing rules.
+
+The static drop on each rail must stay under 3% of the supply, with every SRAM
+at full load. The largest drop is at the register file of lane 3, which draws
+its current through the M6 straps that cross it.
 
 Timing budget
 -------------

@@ -28,6 +28,32 @@ proc repair_modes {estimate} {
     estimate_parasitics $estimate
 }
 
+# parasitics of a routed layout
+# The router's own extraction gave 12% more wire capacitance than the sign-off's and read the worst setup
+# slack 4.6 ps low, so routed layouts are extracted by OpenROAD from their DEF with the kit's via
+# resistances. Both corners take the one file, as the kit has one set of rules.
+proc extract_routed {def spef} {
+    set log [file rootname $spef].extract.log
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    file delete $spef
+    if {[catch {exec openroad -no_splash -threads $::env(THREADS) -exit flow/extract.tcl > $log 2>@1} message]} {
+        fail "extraction of $def stopped, see $log"
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {[regexp -line {^(\[ERROR|Error|FLOW-ERROR).*$} $text line] || ![file exists $spef] || [file size $spef] == 0} {
+        fail "extraction of $def failed, see $log"
+    }
+}
+
+proc read_parasitics {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
 proc shift_hold_figures {{estimate ""}} {
     read_sdc constraints/shift.sdc
     if {$estimate ne ""} {

@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/backend.tcl
 set ::clock_tree_built 1
 open_stage route
+run_hook routed_timing
 clock_tree_wires
 
 set stage eco
@@ -10,18 +11,15 @@ file mkdir $folder
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $folder/route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $folder/route.spef
-}
+extract_routed $build_dir/route/route.def $folder/route.spef
+read_parasitics $folder/route.spef
 
 # shift constraints alone
-# Read over the functional constraints, as the earlier stages do, the shift constraints inherit the false
-# hold paths from the reset ports, which hid the hold of rst_n and ring_rst_n in shift. Read as a mode of
-# their own, they replace the functional set.
+# Read over the functional constraints, as the earlier stages do, the shift constraints inherit the
+# functional exceptions between the clocks and from the reset ports. Read as a mode of their own, they
+# replace the functional set. The parasitics are read again afterwards, as the sign-off does.
 read_sdc -mode shift constraints/shift.sdc
+read_parasitics $folder/route.spef
 report_to $stage shift_hold_before {report_checks -path_delay min -corner fast -group_path_count 10 -digits 1}
 set before [timing_figures]
 
@@ -42,11 +40,8 @@ run_hook eco
 save_stage $stage
 
 # figures on fresh parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $folder/eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $folder/eco.spef
-}
+extract_routed $folder/$stage.def $folder/$stage.spef
+read_parasitics $folder/$stage.spef
 report_to $stage shift_hold {report_checks -path_delay min -corner fast -group_path_count 10 -digits 1}
 set figures [dict create]
 dict for {key value} $before {
