@@ -216,7 +216,10 @@ file, is asserted only in cycles in which the macro is read or written. With
 no window in the block and no register access, every macro is disabled.
 
 Each wrapper holds the macro as ``u_macro`` and forces its enables low while
-``test_mode`` is high. Every read is registered before any logic uses it.
+``test_mode`` is high. The macro's clock pins are behind a clock gate in the
+wrapper that opens only in a cycle with a read or a write, because its
+enable is the masked chip enable, or the OR of both port enables of the
+register file. Every read is registered before any logic uses it.
 
 Schedule
 ~~~~~~~~
@@ -293,6 +296,27 @@ clock gates. The operands of the lanes' and the solver's multipliers and
 adders are forced to zero when no operation is scheduled, because the pixel
 register and the SRAM read data keep changing for other users.
 
+These fine gates hang from one coarse gate for each unit (``u_cg_unit``, and
+``u_cg_read_side`` in the window buffer): the evaluator, each lane, the
+solver, the sequencer, the read side of the window buffer, the result stream
+and the core side of the configuration registers.
+The enable of a coarse gate is a flop, ``unit_on``, with nothing between its
+output and the gate. It is loaded in every cycle with the OR of the unit's
+own activity and a flop of the sending unit that is high in the cycle before
+the pulse that starts the unit's work, so it is high in every cycle in which
+a fine gate enable, an SRAM enable or a flop of the unit can change, and no
+pass, iteration or result takes longer. The terms are listed in
+:doc:`units`. At idle the free-running tree therefore reaches the coarse
+gates, the input side of the window buffer, the two window banks' gates and
+the few flops that must follow a port or a reset in any cycle.
+
+A core reset sets every ``unit_on``, so the units see a reset of two cycles
+or more. A reset of one cycle can meet a closed gate. A unit is closed only
+when its flops hold their reset values or values that its next start
+rewrites, and the flops for which this does not hold (the reset notice, the
+output register's gate enable, the input framing and the handshake state)
+run on the free clock.
+
 An idle engine (clock running, no windows) draws at most 15% of the full-load
 standard-cell power, and one at a quarter of the sustained window rate at
 most 40%. LVT is the base threshold and SLVT is used only on paths that need
@@ -331,7 +355,7 @@ east half, on M5, in the order given in :doc:`interface`. Ring, scan and test
 pins, ``clk`` and ``rst_n`` take the south edge. Macros keep a halo for hold
 buffers and sit flush with the core edge, because rows narrower than 14 um
 beside a macro get no taps. Signals route on M1 to M7. SRAM clock pins hang on
-the register tree.
+their wrappers' clock gates.
 
 Power grid
 ----------
@@ -341,31 +365,7 @@ M9 straps, which carry the block's supply pins. Each strap layer holds VDD and
 VSS straps side by side, and the offset counts from the core's lower left
 corner.
 
-  =====  ==========  ========  ========  ===================================
-  layer  width (um)  pitch     offset    role
-  =====  ==========  ========  ========  ===================================
-  M1     0.018       row       rails     cell rails
-  M2     0.018       row       rails     cell rails, vias to M5
-  M5     0.12        5.4 um    1.08 um   vertical straps
-  M6     0.288       5.4 um    1.08 um   horizontal straps
-  M7     0.544       10.8 um   5.4 um    vertical straps between signals
-  M8     1.6         10.8 um   5.4 um    supply pins
-  M9     1.6         10.8 um   5.4 um    supply pins
-  =====  ==========  ========  ========  ===================================
-
-Each SRAM macro gets M5 straps of its own at a 2.16 um pitch, which land on
-every M4 supply stripe of the macro and reach the core grid through the M6
-straps that cross it. The core grid stops 0.5 um short of each macro, except
-above the lane register files, where it stops 0.2 um short. Their tops lie at
-18.96 um and the VSS strap of M6 above them starts at 19.296 um, so only then do
-the core's M5 straps reach it with a whole via. Every via that the grid asks
-for is placed. The via arrays above M6 are spread to a cut pitch of 0.078 um on
-V6 and V7 and 0.114 um on V8, to keep their spacing rules.
-
-The static drop on each rail must stay under 3% of the supply, with every SRAM
-at full load. The largest drop is at the register file of lane 3, which draws
-its current through the M6 straps that cross it.
-
+  =====  ==========  ========  ========  ============================
 Timing budget
 -------------
 

@@ -44,17 +44,62 @@ SRAM wrappers
   ============  =========================================================
   wrapper       ports
   ============  =========================================================
-  sram_256x64   ``clk``, ``test_mode``, ``ce``, ``we``, ``addr[7:0]``,
-                ``wdata[63:0]``, ``rdata[63:0]``
-  sram_128x64   ``clk``, ``test_mode``, ``ce``, ``we``, ``addr[6:0]``,
-                ``wdata[63:0]``, ``rdata[63:0]``
-  rf_32x46      ``clk``, ``test_mode``, ``re``, ``raddr[4:0]``,
+  sram_256x64   ``clk``, ``scan_en``, ``test_mode``, ``ce``, ``we``,
+                ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``
+  sram_128x64   ``clk``, ``scan_en``, ``test_mode``, ``ce``, ``we``,
+                ``addr[6:0]``, ``wdata[63:0]``, ``rdata[63:0]``
+  rf_32x46      ``clk``, ``scan_en``, ``test_mode``, ``re``, ``raddr[4:0]``,
                 ``rdata[45:0]``, ``we``, ``waddr[4:0]``, ``wdata[45:0]``
   ============  =========================================================
 
 A read returns the word in ``rdata`` after the next rising edge, straight from
 the macro. A write and a read of the same register-file address in one cycle
-return the old word. The macros' simulation models are in ``tests/models``.
+return the old word. The macro clock pins are driven by the wrapper's own
+clock gate, ``u_cg_macro``, enabled by ``ce`` (``re`` or ``we`` for the
+register file) in a cycle without ``test_mode``. The macros' simulation
+models are in ``tests/models``.
+
+Unit clocks
+-----------
+
+Each unit below runs from its own coarse clock gate, ``u_cg_unit``, whose
+output ``unit_clk`` drives the unit's fine gates, its SRAM wrappers and its
+other flops. The gate's enable is the flop ``unit_on`` on ``clk``. It is set
+by reset and otherwise holds the wake terms of the previous cycle, so it is
+high in every cycle in which a fine gate, an SRAM enable or a flop of the unit
+can change. A unit that starts on a pulse from another unit wakes on a flop of
+the sender that is high in the cycle before the pulse (the ``_soon`` signals
+below), so no step of a fit takes longer.
+
+  ==============  ===================================================  ==========================
+  unit            wake terms of ``unit_on``                            on the free clock
+  ==============  ===================================================  ==========================
+  psf_eval        ``pass_soon``, ``pass_start``, ``start``,             ``unit_on``
+                  ``running``, ``engine_idle``, ``tbl_en``
+  acc_lane        ``vec_soon``, ``vec_valid``, ``solve_start``,         ``unit_on``
+                  ``rd_active``, ``rd_en``, the lane's valid chain
+  solver          ``solve_soon``, ``start``, ``running``,               ``unit_on``
+                  ``slot_q``, ``arith_q``, the divider's ``busy``
+  fit_seq         next state other than IDLE, ``win_held``             ``unit_on``,
+                                                                       ``engine_idle``
+  win_buf         ``pix_rd_soon``, ``pix_rd_en``                        the input side, see below
+  res_out         ``result_soon``, ``res_valid``, ``notice_q``,         ``unit_on``, ``notice_q``,
+                  ``have_q``, ``out_valid_q``, ``skid_valid_q``         ``feed_q``
+  cfg_regs        ``req_seen``, a state other than IDLE                 see below
+  ==============  ===================================================  ==========================
+
+The window buffer's gate is ``u_cg_read_side`` with the enable ``read_on``.
+It clocks only the pixel read. The input side follows the stream port in
+every cycle and keeps ``clk``: the pin stage, framing, window sums, slot
+registers, bank pointers and the two bank gates. In cfg_regs the gate clocks
+the acknowledge, the table port flops and the answer and settings gates. The
+request synchronizer, the state, the settle counter, ``set_en_q``,
+``answer_en_q``, ``restore_q`` and the request gate act in the first cycle
+in which the request is seen, so they keep ``clk``. ``engine_idle`` follows
+``cfg_hold`` while the sequencer is stopped. ``notice_q`` and ``feed_q`` must
+be set by a core reset of a single cycle, which can come while the result
+clock is stopped. ring_node and the ring side of cfg_regs run on ``ring_clk``
+without a coarse gate.
 
 win_buf
 -------
@@ -73,6 +118,7 @@ win_buf
   ``win_release``      in   pulse: the fit of that bank is over; the fit
                             pointer moves to the other bank
   ``win_held``         out  some bank holds a window (STATUS bit 1)
+  ``pix_rd_soon``      in   a pixel read can come in the next cycle
   ``pix_rd_en``        in   pulse: read pixel ``pix_rd_idx[6:0]`` of the bank
                             at the fit pointer
   ``pix_rd_data``      out  that pixel as binary32 (raw x 2^-4), two cycles
@@ -88,6 +134,7 @@ psf_eval
   ========================  ===  ================================================
   signal                    dir  meaning
   ========================  ===  ================================================
+  ``pass_soon``             in   ``pass_start`` can come in the next cycle
   ``pass_start``            in   pulse: start a pass
   ``pass_m[1:0]``           in   number of emitters, 1 to 3, held during the pass
   ``par[9:0][31:0]``        in   parameters, held during the pass
@@ -95,9 +142,13 @@ psf_eval
   ``pass_fault``            out  with pass_done: rcp or ln faulted at some pixel
   ``res_max[31:0]``         out  with pass_done: largest residual
   ``res_max_idx[6:0]``      out  with pass_done: its raster index
+  ``pix_rd_soon``           out  the pass control runs; a pixel read can come in
+                                 the next cycle
   ``pix_rd_en``,            out  window pixel reads
   ``pix_rd_idx[6:0]``
   ``pix_rd_data[31:0]``     in
+  ``vec_soon``              out  a vector is loaded, ``vec_valid`` is high in the
+                                 next cycle
   ``vec_valid``             out  a slot of the current pixel vector
   ``vec_slot[4:0]``         out  slot number s, 0 to P-1
   ``vec_first``             out  the vector is pixel 0 of the pass
@@ -106,6 +157,8 @@ psf_eval
   ``vec_w[9:0][31:0]``      out  W[0..9] (unused entries zero)
   ``vec_r[31:0]``           out  residual r
   ``vec_term[31:0]``        out  likelihood term
+  ``engine_idle``           in   the engine is held idle, so the table can be
+                                 accessed
   ``tbl_en``                in   pulse: table access from cfg_regs (only while
                                  the engine is idle)
   ``tbl_we``                in   with tbl_en: write
@@ -126,15 +179,20 @@ Parameters ``LANE`` (its number) and ``LANES``.
   ======================  ===  ==================================================
   signal                  dir  meaning
   ======================  ===  ==================================================
-  ``vec_*``               in   the pixel vector, as driven by psf_eval
+  ``vec_*``               in   the pixel vector, as driven by psf_eval, with
+                               ``vec_soon``
   ``busy``                out  an accumulation is in the lane's pipeline
+  ``solve_start``,        in   the solver's start and its read-out walk; a read
+  ``rd_active``                can come in the next cycle
   ``rd_en``               in   pulse: read the sum at ``rd_addr[4:0]``
   ``rd_data[31:0]``       out  that sum, two cycles after rd_en, held until the
                                next read
   ======================  ===  ==================================================
 
 In slot s the lane takes entry e = s x LANES + LANE if e < E(n). Its operands
-follow the table of sums in the specification, with ``vec_w`` as W.
+follow the table of sums in the specification, with ``vec_w`` as W. The
+register file is read for an entry only when its sum is not taken from the
+hold registers.
 
 solver
 ------
@@ -144,6 +202,7 @@ Parameter ``LANES``.
   ==========================  ===  ============================================
   signal                      dir  meaning
   ==========================  ===  ============================================
+  ``solve_soon``              in   ``start`` can come in the next cycle
   ``start``                   in   pulse: read out the sums and solve
   ``ll_only``                 in   with start: read out only the corner entry
   ``m[1:0]``                  in   number of emitters
@@ -158,6 +217,7 @@ Parameter ``LANES``.
   ``fail``                    out  non-positive or NaN pivot
   ``dropped``                 out  an intensity fell below the floor
   ``converged``               out  every x and y step within tolerance
+  ``lane_rd_active``          out  the read-out walks the sums
   ``lane_rd_en``              out  ``[LANES-1:0]``, read-out of the lanes
   ``lane_rd_addr``            out  ``[LANES-1:0][4:0]``, one address a lane
   ``lane_rd_data``            in   ``[LANES-1:0][31:0]``
@@ -176,7 +236,8 @@ fit_seq
   ===========================  ===  ===========================================
   signal                       dir  meaning
   ===========================  ===  ===========================================
-  ``win_*``                    in   from win_buf; ``win_release`` out
+  ``win_*``                    in   from win_buf, ``win_held`` among them;
+                                    ``win_release`` out
   ``cfg_hold``                 in   live hold bit
   ``cfg_limit[2:0][7:0]``      in   live iteration limits (element 0: one
                                     emitter)
@@ -188,13 +249,19 @@ fit_seq
   ``pass_*``, ``par``          out  to psf_eval; ``pass_done``,
                                     ``pass_fault``, ``res_max``,
                                     ``res_max_idx`` in
+  ``pass_soon``                out  state CLAMP, TAKE or PLACE, the only states
+                                    before a pass starts
   ``lanes_busy``               in   OR of the lanes' busy
+  ``solve_soon``               out  the pass has ended in state PASS or FINAL,
+                                    the cycle before ``solve_start`` at the latest
   ``solve_start``,             out  to the solver, with ``m``, ``par_in`` and
   ``solve_ll_only``                 the window's floor, background minimum and
                                     tolerance
   ``solve_done``, ``par_out``,  in  from the solver
   ``ll``, ``fail``,
   ``dropped``, ``converged``
+  ``result_soon``              out  state FINISH, the cycle before ``res_valid``
+                                    rises
   ``res_valid``                out  a result record is offered
   ``res_ready``                in   res_out takes it in this cycle
   ``res_tag[31:0]``,           out  the record
@@ -215,7 +282,8 @@ res_out
 -------
 
 Takes the record in a cycle with ``res_valid`` and ``res_ready`` high and
-sends its beats on ``m_axis_*`` from flops. ``m_axis_tready`` reaches only
+sends its beats on ``m_axis_*`` from flops. ``result_soon`` from fit_seq
+wakes its clock a cycle ahead of ``res_valid``. ``m_axis_tready`` reaches only
 flop enables (a two-entry skid buffer). After reset it sends the reset notice
 before any result.
 

@@ -15,8 +15,11 @@ module acc_lane #(
   input  logic [9:0][31:0] vec_w,
   input  logic [31:0]      vec_r,
   input  logic [31:0]      vec_term,
+  input  logic             vec_soon,
 
   output logic             busy,
+  input  logic             solve_start,
+  input  logic             rd_active,
   input  logic             rd_en,
   input  logic [4:0]       rd_addr,
   output logic [31:0]      rd_data
@@ -146,10 +149,34 @@ module acc_lane #(
   logic        far_forward;
   logic        hold_1_load;
   logic        hold_2_load;
+  logic [4:0]  add_addr_1;
+  logic [4:0]  add_addr_2;
 
   assign take = vec_valid & entry.exists;
 
+  // lane clock, open from the cycle before a vector or a read until the pipeline is empty
+  logic unit_on;
+  logic unit_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      unit_on <= 1'b1;
+    else
+      unit_on <= vec_soon | vec_valid | solve_start | rd_active | rd_en | op_valid | mul_valid_1 | mul_valid_2
+                 | mul_valid_3 | add_valid_1 | add_valid_2 | add_valid_3 | hold_1_load | hold_2_load | read_issue
+                 | read_pending | busy;
+  end
+
+  cg_cell u_cg_unit (.clk(clk), .en(unit_on), .test_en(scan_en), .gclk(unit_clk));
+
+  // the register file is read only when the sum will not come from the hold registers
+  logic near_next;
+  logic far_next;
+
+  assign near_next = add_valid_1 & near_forward & (add_addr_1 == op_addr);
+  assign far_next = add_valid_2 & far_forward & (add_addr_2 == op_addr);
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
       mul_valid_1 <= 1'b0;
@@ -173,14 +200,14 @@ module acc_lane #(
       add_valid_3 <= add_valid_2;
       hold_1_load <= add_valid_2 & near_forward;
       hold_2_load <= hold_1_load & far_forward;
-      read_issue <= op_valid & ~op_first;
+      read_issue <= op_valid & ~op_first & ~near_next & ~far_next;
       read_pending <= read_issue | rd_en;
       busy <= take | op_valid | mul_valid_1 | mul_valid_2 | mul_valid_3 | add_valid_1 | add_valid_2;
     end
   end
 
   // forwarding distance of this pass
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       near_forward <= 1'b0;
       far_forward <= 1'b0;
@@ -202,16 +229,16 @@ module acc_lane #(
   logic hold_2_clk;
   logic read_clk;
 
-  cg_cell u_cg_op (.clk(clk), .en(vec_valid), .test_en(scan_en), .gclk(op_clk));
-  cg_cell u_cg_mul_1 (.clk(clk), .en(op_valid), .test_en(scan_en), .gclk(mul_clk_1));
-  cg_cell u_cg_mul_2 (.clk(clk), .en(mul_valid_1), .test_en(scan_en), .gclk(mul_clk_2));
-  cg_cell u_cg_mul_3 (.clk(clk), .en(mul_valid_2), .test_en(scan_en), .gclk(mul_clk_3));
-  cg_cell u_cg_add_1 (.clk(clk), .en(mul_valid_3), .test_en(scan_en), .gclk(add_clk_1));
-  cg_cell u_cg_add_2 (.clk(clk), .en(add_valid_1), .test_en(scan_en), .gclk(add_clk_2));
-  cg_cell u_cg_add_3 (.clk(clk), .en(add_valid_2), .test_en(scan_en), .gclk(add_clk_3));
-  cg_cell u_cg_hold_1 (.clk(clk), .en(hold_1_load), .test_en(scan_en), .gclk(hold_1_clk));
-  cg_cell u_cg_hold_2 (.clk(clk), .en(hold_2_load), .test_en(scan_en), .gclk(hold_2_clk));
-  cg_cell u_cg_read (.clk(clk), .en(read_pending), .test_en(scan_en), .gclk(read_clk));
+  cg_cell u_cg_op (.clk(unit_clk), .en(vec_valid), .test_en(scan_en), .gclk(op_clk));
+  cg_cell u_cg_mul_1 (.clk(unit_clk), .en(op_valid), .test_en(scan_en), .gclk(mul_clk_1));
+  cg_cell u_cg_mul_2 (.clk(unit_clk), .en(mul_valid_1), .test_en(scan_en), .gclk(mul_clk_2));
+  cg_cell u_cg_mul_3 (.clk(unit_clk), .en(mul_valid_2), .test_en(scan_en), .gclk(mul_clk_3));
+  cg_cell u_cg_add_1 (.clk(unit_clk), .en(mul_valid_3), .test_en(scan_en), .gclk(add_clk_1));
+  cg_cell u_cg_add_2 (.clk(unit_clk), .en(add_valid_1), .test_en(scan_en), .gclk(add_clk_2));
+  cg_cell u_cg_add_3 (.clk(unit_clk), .en(add_valid_2), .test_en(scan_en), .gclk(add_clk_3));
+  cg_cell u_cg_hold_1 (.clk(unit_clk), .en(hold_1_load), .test_en(scan_en), .gclk(hold_1_clk));
+  cg_cell u_cg_hold_2 (.clk(unit_clk), .en(hold_2_load), .test_en(scan_en), .gclk(hold_2_clk));
+  cg_cell u_cg_read (.clk(unit_clk), .en(read_pending), .test_en(scan_en), .gclk(read_clk));
 
   // operand stage
   always_ff @(posedge op_clk) begin
@@ -225,7 +252,7 @@ module acc_lane #(
   logic [31:0] product;
 
   fp_mul u_mul (
-    .clk       (clk),
+    .clk       (unit_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (op_valid),
@@ -253,8 +280,6 @@ module acc_lane #(
   end
 
   // sum source for the add, chosen a cycle ahead
-  logic [4:0]  add_addr_1;
-  logic [4:0]  add_addr_2;
   logic [4:0]  add_addr_3;
   logic [4:0]  hold_1_addr;
   logic        near_match;
@@ -280,7 +305,8 @@ module acc_lane #(
   logic [31:0] partial;
 
   rf_32x46 u_rf (
-    .clk       (clk),
+    .clk       (unit_clk),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .re        (read_issue | rd_en),
     .raddr     (read_issue ? mul_addr_1 : rd_addr),
@@ -314,7 +340,7 @@ module acc_lane #(
 
   // adder
   fp_add u_add (
-    .clk       (clk),
+    .clk       (unit_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (mul_valid_3),

@@ -205,31 +205,56 @@ module cfg_regs (
     endcase
   end
 
+  // These act in the first cycle the request is seen, so they stay on the free clock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
-      ack_q <= 1'b0;
       settled_q <= 1'b0;
       settle_q <= 5'd0;
-      wait_q <= 2'd0;
-      tbl_en_q <= 1'b0;
-      tbl_we_q <= 1'b0;
       set_en_q <= 1'b1;
       restore_q <= 1'b1;
       answer_en_q <= 1'b0;
     end else begin
       state_q <= state_n;
-      ack_q <= state_n == DONE;
       if (!req_seen || settle_q == SETTLE)
         settled_q <= 1'b1;
       if (req_seen && !settled_q)
         settle_q <= settle_q + 5'd1;
-      wait_q <= (state_q == TABLE) ? wait_q + 2'd1 : 2'd0;
-      tbl_en_q <= (state_q == EXEC) && table_access && table_free;
-      tbl_we_q <= write_q;
       set_en_q <= state_n == EXEC;
       restore_q <= 1'b0;
       answer_en_q <= (state_n == EXEC) || (state_n == TABLE);
+    end
+  end
+
+  // handshake clock, open from the cycle after the request is seen until the state is idle again
+  logic unit_on;
+  logic unit_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      unit_on <= 1'b1;
+    else
+      unit_on <= req_seen || state_q != IDLE;
+  end
+
+  cg_cell u_cg_unit (
+    .clk     (clk),
+    .en      (unit_on),
+    .test_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      ack_q <= 1'b0;
+      wait_q <= 2'd0;
+      tbl_en_q <= 1'b0;
+      tbl_we_q <= 1'b0;
+    end else begin
+      ack_q <= state_n == DONE;
+      wait_q <= (state_q == TABLE) ? wait_q + 2'd1 : 2'd0;
+      tbl_en_q <= (state_q == EXEC) && table_access && table_free;
+      tbl_we_q <= write_q;
     end
   end
 
@@ -275,7 +300,7 @@ module cfg_regs (
   end
 
   cg_cell u_cg_answer (
-    .clk     (clk),
+    .clk     (unit_clk),
     .en      (answer_en_q),
     .test_en (scan_en),
     .gclk    (answer_clk)
@@ -295,7 +320,7 @@ module cfg_regs (
   // the defaults are loaded one cycle after the reset edge, from restore_q, because the gate's enable
   // flop only opens at that edge and a reset may last one cycle.
   cg_cell u_cg_settings (
-    .clk     (clk),
+    .clk     (unit_clk),
     .en      (set_en_q),
     .test_en (scan_en),
     .gclk    (settings_clk)

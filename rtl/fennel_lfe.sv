@@ -53,11 +53,13 @@ module fennel_lfe #(
   logic [6:0]  win_peak;
   logic        win_release;
   logic        win_held;
+  logic        pix_rd_soon;
   logic        pix_rd_en;
   logic [6:0]  pix_rd_idx;
   logic [31:0] pix_rd_data;
 
   // pass control
+  logic             pass_soon;
   logic             pass_start;
   logic [1:0]       pass_m;
   logic [9:0][31:0] par;
@@ -67,6 +69,7 @@ module fennel_lfe #(
   logic [6:0]       res_max_idx;
 
   // pixel vector
+  logic             vec_soon;
   logic             vec_valid;
   logic [4:0]       vec_slot;
   logic             vec_first;
@@ -86,10 +89,12 @@ module fennel_lfe #(
   // lanes and solver
   logic [LANES-1:0]       lane_busy;
   logic                   lanes_busy;
+  logic                   lane_rd_active;
   logic [LANES-1:0]       lane_rd_en;
   logic [LANES-1:0][4:0]  lane_rd_addr;
   logic [LANES-1:0][31:0] lane_rd_data;
 
+  logic             solve_soon;
   logic             solve_start;
   logic             solve_ll_only;
   logic [31:0]      solve_floor;
@@ -115,6 +120,7 @@ module fennel_lfe #(
   logic            engine_idle;
 
   // result record
+  logic            result_soon;
   logic            res_valid;
   logic            res_ready;
   logic [31:0]     res_tag;
@@ -155,6 +161,7 @@ module fennel_lfe #(
     .win_peak      (win_peak),
     .win_release   (win_release),
     .win_held      (win_held),
+    .pix_rd_soon   (pix_rd_soon),
     .pix_rd_en     (pix_rd_en),
     .pix_rd_idx    (pix_rd_idx),
     .pix_rd_data   (pix_rd_data)
@@ -167,6 +174,7 @@ module fennel_lfe #(
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
+    .pass_soon   (pass_soon),
     .pass_start  (pass_start),
     .pass_m      (pass_m),
     .par         (par),
@@ -174,9 +182,11 @@ module fennel_lfe #(
     .pass_fault  (pass_fault),
     .res_max     (res_max),
     .res_max_idx (res_max_idx),
+    .pix_rd_soon (pix_rd_soon),
     .pix_rd_en   (pix_rd_en),
     .pix_rd_idx  (pix_rd_idx),
     .pix_rd_data (pix_rd_data),
+    .vec_soon    (vec_soon),
     .vec_valid   (vec_valid),
     .vec_slot    (vec_slot),
     .vec_first   (vec_first),
@@ -185,6 +195,7 @@ module fennel_lfe #(
     .vec_w       (vec_w),
     .vec_r       (vec_r),
     .vec_term    (vec_term),
+    .engine_idle (engine_idle),
     .tbl_en      (tbl_en),
     .tbl_we      (tbl_we),
     .tbl_addr    (tbl_addr),
@@ -197,22 +208,25 @@ module fennel_lfe #(
       .LANE  (lane),
       .LANES (LANES)
     ) u_lane (
-      .clk       (clk),
-      .rst_n     (core_rst_n),
-      .scan_en   (scan_en),
-      .test_mode (test_mode),
-      .vec_valid (vec_valid),
-      .vec_slot  (vec_slot),
-      .vec_first (vec_first),
-      .vec_n     (vec_n),
-      .vec_j     (vec_j),
-      .vec_w     (vec_w),
-      .vec_r     (vec_r),
-      .vec_term  (vec_term),
-      .busy      (lane_busy[lane]),
-      .rd_en     (lane_rd_en[lane]),
-      .rd_addr   (lane_rd_addr[lane]),
-      .rd_data   (lane_rd_data[lane])
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
+      .test_mode   (test_mode),
+      .vec_valid   (vec_valid),
+      .vec_slot    (vec_slot),
+      .vec_first   (vec_first),
+      .vec_n       (vec_n),
+      .vec_j       (vec_j),
+      .vec_w       (vec_w),
+      .vec_r       (vec_r),
+      .vec_term    (vec_term),
+      .vec_soon    (vec_soon),
+      .busy        (lane_busy[lane]),
+      .solve_start (solve_start),
+      .rd_active   (lane_rd_active),
+      .rd_en       (lane_rd_en[lane]),
+      .rd_addr     (lane_rd_addr[lane]),
+      .rd_data     (lane_rd_data[lane])
     );
   end
 
@@ -221,86 +235,93 @@ module fennel_lfe #(
   solver #(
     .LANES (LANES)
   ) u_solver (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .start        (solve_start),
-    .ll_only      (solve_ll_only),
-    .m            (pass_m),
-    .par_in       (par),
-    .cfg_floor    (solve_floor),
-    .cfg_bg_min   (solve_bg_min),
-    .cfg_tol      (solve_tol),
-    .busy         (solve_busy),
-    .done         (solve_done),
-    .par_out      (solve_par),
-    .ll           (solve_ll),
-    .fail         (solve_fail),
-    .dropped      (solve_dropped),
-    .converged    (solve_converged),
-    .lane_rd_en   (lane_rd_en),
-    .lane_rd_addr (lane_rd_addr),
-    .lane_rd_data (lane_rd_data)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .solve_soon     (solve_soon),
+    .start          (solve_start),
+    .ll_only        (solve_ll_only),
+    .m              (pass_m),
+    .par_in         (par),
+    .cfg_floor      (solve_floor),
+    .cfg_bg_min     (solve_bg_min),
+    .cfg_tol        (solve_tol),
+    .busy           (solve_busy),
+    .done           (solve_done),
+    .par_out        (solve_par),
+    .ll             (solve_ll),
+    .fail           (solve_fail),
+    .dropped        (solve_dropped),
+    .converged      (solve_converged),
+    .lane_rd_active (lane_rd_active),
+    .lane_rd_en     (lane_rd_en),
+    .lane_rd_addr   (lane_rd_addr),
+    .lane_rd_data   (lane_rd_data)
   );
 
   fit_seq u_fit_seq (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .win_ready       (win_ready),
-    .win_error       (win_error),
-    .win_tag_valid   (win_tag_valid),
-    .win_tag         (win_tag),
-    .win_pixsum      (win_pixsum),
-    .win_border      (win_border),
-    .win_peak        (win_peak),
-    .win_release     (win_release),
-    .cfg_hold        (cfg_hold),
-    .cfg_limit       (cfg_limit),
-    .cfg_max_em      (cfg_max_em),
-    .cfg_tol         (cfg_tol),
-    .cfg_threshold   (cfg_threshold),
-    .cfg_floor       (cfg_floor),
-    .cfg_bg_min      (cfg_bg_min),
-    .cfg_gain        (cfg_gain),
-    .engine_idle     (engine_idle),
-    .pass_start      (pass_start),
-    .pass_m          (pass_m),
-    .par             (par),
-    .pass_done       (pass_done),
-    .pass_fault      (pass_fault),
-    .res_max         (res_max),
-    .res_max_idx     (res_max_idx),
-    .lanes_busy      (lanes_busy),
-    .solve_start     (solve_start),
-    .solve_ll_only   (solve_ll_only),
-    .solve_floor     (solve_floor),
-    .solve_bg_min    (solve_bg_min),
-    .solve_tol       (solve_tol),
-    .solve_done      (solve_done),
-    .par_out         (solve_par),
-    .ll              (solve_ll),
-    .fail            (solve_fail),
-    .dropped         (solve_dropped),
-    .converged       (solve_converged),
-    .res_valid       (res_valid),
-    .res_ready       (res_ready),
-    .res_tag         (res_tag),
-    .res_status      (res_status),
-    .res_count       (res_count),
-    .res_iter        (res_iter),
-    .res_bg          (res_bg),
-    .res_ll          (res_ll),
-    .res_x           (res_x),
-    .res_y           (res_y),
-    .res_i           (res_i)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .win_ready     (win_ready),
+    .win_error     (win_error),
+    .win_tag_valid (win_tag_valid),
+    .win_tag       (win_tag),
+    .win_pixsum    (win_pixsum),
+    .win_border    (win_border),
+    .win_peak      (win_peak),
+    .win_held      (win_held),
+    .win_release   (win_release),
+    .cfg_hold      (cfg_hold),
+    .cfg_limit     (cfg_limit),
+    .cfg_max_em    (cfg_max_em),
+    .cfg_tol       (cfg_tol),
+    .cfg_threshold (cfg_threshold),
+    .cfg_floor     (cfg_floor),
+    .cfg_bg_min    (cfg_bg_min),
+    .cfg_gain      (cfg_gain),
+    .engine_idle   (engine_idle),
+    .pass_soon     (pass_soon),
+    .pass_start    (pass_start),
+    .pass_m        (pass_m),
+    .par           (par),
+    .pass_done     (pass_done),
+    .pass_fault    (pass_fault),
+    .res_max       (res_max),
+    .res_max_idx   (res_max_idx),
+    .lanes_busy    (lanes_busy),
+    .solve_soon    (solve_soon),
+    .solve_start   (solve_start),
+    .solve_ll_only (solve_ll_only),
+    .solve_floor   (solve_floor),
+    .solve_bg_min  (solve_bg_min),
+    .solve_tol     (solve_tol),
+    .solve_done    (solve_done),
+    .par_out       (solve_par),
+    .ll            (solve_ll),
+    .fail          (solve_fail),
+    .dropped       (solve_dropped),
+    .converged     (solve_converged),
+    .result_soon   (result_soon),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_tag       (res_tag),
+    .res_status    (res_status),
+    .res_count     (res_count),
+    .res_iter      (res_iter),
+    .res_bg        (res_bg),
+    .res_ll        (res_ll),
+    .res_x         (res_x),
+    .res_y         (res_y),
+    .res_i         (res_i)
   );
 
   res_out u_res_out (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .result_soon   (result_soon),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
     .res_tag       (res_tag),

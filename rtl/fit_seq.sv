@@ -10,6 +10,7 @@ module fit_seq (
   input  logic [22:0]      win_pixsum,
   input  logic [20:0]      win_border,
   input  logic [6:0]       win_peak,
+  input  logic             win_held,
   output logic             win_release,
 
   input  logic             cfg_hold,
@@ -22,6 +23,7 @@ module fit_seq (
   input  logic [31:0]      cfg_gain,
   output logic             engine_idle,
 
+  output logic             pass_soon,
   output logic             pass_start,
   output logic [1:0]       pass_m,
   output logic [9:0][31:0] par,
@@ -31,6 +33,7 @@ module fit_seq (
   input  logic [6:0]       res_max_idx,
   input  logic             lanes_busy,
 
+  output logic             solve_soon,
   output logic             solve_start,
   output logic             solve_ll_only,
   output logic [31:0]      solve_floor,
@@ -43,6 +46,7 @@ module fit_seq (
   input  logic             dropped,
   input  logic             converged,
 
+  output logic             result_soon,
   output logic             res_valid,
   input  logic             res_ready,
   output logic [31:0]      res_tag,
@@ -248,8 +252,31 @@ module fit_seq (
   end
 
   logic pass_begin;
+  logic pass_seen_next;
 
   assign pass_begin = (next[S_PASS] & ~state[S_PASS]) | (next[S_FINAL] & ~state[S_FINAL]);
+  assign pass_seen_next = ~pass_begin & (pass_done | pass_seen);
+
+  // sequencer clock, open while a fit runs or a window is held
+  logic unit_on;
+  logic unit_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      unit_on <= 1'b1;
+    else
+      unit_on <= ~next[S_IDLE] | win_held;
+  end
+
+  cg_cell u_cg_unit (.clk(clk), .en(unit_on), .test_en(scan_en), .gclk(unit_clk));
+
+  // the idle flag follows the hold bit also while the sequencer's clock is stopped
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      engine_idle <= 1'b0;
+    else
+      engine_idle <= cfg_hold & (next[S_IDLE] | next[S_SETTLE] | next[S_RETURN]);
+  end
 
   // a fit that ends early, seen in the cycle it ends
   logic ends_failed;
@@ -260,7 +287,7 @@ module fit_seq (
   assign ends_dropped = state[S_TAKE] & dropped;
 
   // control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       state <= one(S_IDLE);
       pass_start <= 1'b0;
@@ -270,8 +297,9 @@ module fit_seq (
       add_go <= 1'b0;
       res_valid <= 1'b0;
       win_release <= 1'b0;
-      engine_idle <= 1'b0;
       pass_seen <= 1'b0;
+      pass_soon <= 1'b0;
+      solve_soon <= 1'b0;
     end else begin
       state <= next;
       pass_start <= pass_begin;
@@ -282,16 +310,14 @@ module fit_seq (
       add_go <= (next[S_SUBTRACT] & ~state[S_SUBTRACT]) | (next[S_DIFFERENCE] & ~state[S_DIFFERENCE]);
       res_valid <= next[S_OFFER];
       win_release <= next[S_SETTLE] & ~state[S_SETTLE];
-      engine_idle <= cfg_hold & (next[S_IDLE] | next[S_SETTLE] | next[S_RETURN]);
-      if (pass_begin)
-        pass_seen <= 1'b0;
-      else if (pass_done)
-        pass_seen <= 1'b1;
+      pass_seen <= pass_seen_next;
+      pass_soon <= next[S_CLAMP] | next[S_TAKE] | next[S_PLACE];
+      solve_soon <= pass_seen_next & (next[S_PASS] | next[S_FINAL]);
     end
   end
 
   // counters and outcome
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       m_q <= 2'd1;
       updates_q <= 8'd0;
@@ -345,7 +371,7 @@ module fit_seq (
   logic residual_clk;
   logic calc_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       settings_load <= 1'b0;
       par_load <= 1'b0;
@@ -359,12 +385,12 @@ module fit_seq (
     end
   end
 
-  cg_cell u_cg_settings (.clk(clk), .en(settings_load), .test_en(scan_en), .gclk(settings_clk));
-  cg_cell u_cg_par (.clk(clk), .en(par_load), .test_en(scan_en), .gclk(par_clk));
-  cg_cell u_cg_kept (.clk(clk), .en(kept_load), .test_en(scan_en), .gclk(kept_clk));
-  cg_cell u_cg_status (.clk(clk), .en(status_load), .test_en(scan_en), .gclk(status_clk));
-  cg_cell u_cg_residual (.clk(clk), .en(pass_done), .test_en(scan_en), .gclk(residual_clk));
-  cg_cell u_cg_calc (.clk(clk), .en(mul_out_valid | add_out_valid), .test_en(scan_en), .gclk(calc_clk));
+  cg_cell u_cg_settings (.clk(unit_clk), .en(settings_load), .test_en(scan_en), .gclk(settings_clk));
+  cg_cell u_cg_par (.clk(unit_clk), .en(par_load), .test_en(scan_en), .gclk(par_clk));
+  cg_cell u_cg_kept (.clk(unit_clk), .en(kept_load), .test_en(scan_en), .gclk(kept_clk));
+  cg_cell u_cg_status (.clk(unit_clk), .en(status_load), .test_en(scan_en), .gclk(status_clk));
+  cg_cell u_cg_residual (.clk(unit_clk), .en(pass_done), .test_en(scan_en), .gclk(residual_clk));
+  cg_cell u_cg_calc (.clk(unit_clk), .en(mul_out_valid | add_out_valid), .test_en(scan_en), .gclk(calc_clk));
 
   // settings copied at the start of a window
   always_ff @(posedge settings_clk) begin
@@ -452,7 +478,7 @@ module fit_seq (
   end
 
   fp_mul u_mul (
-    .clk       (clk),
+    .clk       (unit_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (mul_go),
@@ -463,7 +489,7 @@ module fit_seq (
   );
 
   fp_add u_add (
-    .clk       (clk),
+    .clk       (unit_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (add_go),
@@ -479,6 +505,7 @@ module fit_seq (
   end
 
   // outputs
+  assign result_soon = state[S_FINISH];
   assign pass_m = m_q;
   assign par = cur_par;
   assign solve_floor = floor_q;

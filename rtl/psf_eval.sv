@@ -6,6 +6,7 @@ module psf_eval #(
   input  logic             scan_en,
   input  logic             test_mode,
 
+  input  logic             pass_soon,
   input  logic             pass_start,
   input  logic [1:0]       pass_m,
   input  logic [9:0][31:0] par,
@@ -14,10 +15,12 @@ module psf_eval #(
   output logic [31:0]      res_max,
   output logic [6:0]       res_max_idx,
 
+  output logic             pix_rd_soon,
   output logic             pix_rd_en,
   output logic [6:0]       pix_rd_idx,
   input  logic [31:0]      pix_rd_data,
 
+  output logic             vec_soon,
   output logic             vec_valid,
   output logic [4:0]       vec_slot,
   output logic             vec_first,
@@ -27,6 +30,7 @@ module psf_eval #(
   output logic [31:0]      vec_r,
   output logic [31:0]      vec_term,
 
+  input  logic             engine_idle,
   input  logic             tbl_en,
   input  logic             tbl_we,
   input  logic [7:0]       tbl_addr,
@@ -42,7 +46,25 @@ module psf_eval #(
   logic [1:0] emitters;
   logic       control_gclk;
 
+  // evaluator clock, open for a pass and while the engine is held, when the table may be accessed
+  logic unit_on;
+  logic unit_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      unit_on <= 1'b1;
+    else
+      unit_on <= pass_soon || pass_start || start || running || engine_idle || tbl_en;
+  end
+
+  cg_cell u_cg_unit (
+    .clk     (clk),
+    .en      (unit_on),
+    .test_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       start <= 1'b0;
       control_en <= 1'b1;
@@ -53,7 +75,7 @@ module psf_eval #(
   end
 
   cg_cell u_cg_control (
-    .clk     (clk),
+    .clk     (unit_clk),
     .en      (control_en),
     .test_en (scan_en),
     .gclk    (control_gclk)
@@ -71,7 +93,7 @@ module psf_eval #(
   psf_gated_reg #(
     .WIDTH (2)
   ) u_emitters (
-    .clk     (clk),
+    .clk     (unit_clk),
     .scan_en (scan_en),
     .en      (pass_start),
     .d       (pass_m == 2'd0 ? 2'd1 : pass_m),
@@ -88,7 +110,8 @@ module psf_eval #(
   logic [63:0] slope_word;
 
   sram_256x64 u_table (
-    .clk       (clk),
+    .clk       (unit_clk),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .ce        (table_ce || tbl_en),
     .we        (tbl_en && tbl_we && !table_ce),
@@ -97,7 +120,7 @@ module psf_eval #(
     .rdata     (table_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       value_capture <= 1'b0;
       slope_capture <= 1'b0;
@@ -110,7 +133,7 @@ module psf_eval #(
   psf_gated_reg #(
     .WIDTH (64)
   ) u_value_word (
-    .clk     (clk),
+    .clk     (unit_clk),
     .scan_en (scan_en),
     .en      (value_capture),
     .d       (table_rdata),
@@ -120,7 +143,7 @@ module psf_eval #(
   psf_gated_reg #(
     .WIDTH (64)
   ) u_slope_word (
-    .clk     (clk),
+    .clk     (unit_clk),
     .scan_en (scan_en),
     .en      (slope_capture),
     .d       (table_rdata),
@@ -128,6 +151,7 @@ module psf_eval #(
   );
 
   assign tbl_rdata = value_word;
+  assign pix_rd_soon = control_en;
 
   // factors
   logic [2:0][8:0][31:0] gx;
@@ -137,7 +161,7 @@ module psf_eval #(
   logic [2:0][8:0][31:0] cy;
 
   psf_factor u_factor (
-    .clk        (clk),
+    .clk        (unit_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .control_en (control_en),
@@ -164,7 +188,7 @@ module psf_eval #(
   logic        rcp_fault;
 
   rcp_log u_rcp_log (
-    .clk       (clk),
+    .clk       (unit_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (rcp_valid),
@@ -178,7 +202,7 @@ module psf_eval #(
   psf_pixel #(
     .LANES (LANES)
   ) u_pixel (
-    .clk           (clk),
+    .clk           (unit_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .control_en    (control_en),
@@ -199,6 +223,7 @@ module psf_eval #(
     .rcp_w         (rcp_w),
     .rcp_lnmu      (rcp_lnmu),
     .rcp_fault     (rcp_fault),
+    .vec_soon      (vec_soon),
     .vec_valid     (vec_valid),
     .vec_slot      (vec_slot),
     .vec_first     (vec_first),

@@ -26,6 +26,7 @@ module psf_pixel #(
   input  logic [31:0]           rcp_lnmu,
   input  logic                  rcp_fault,
 
+  output logic                  vec_soon,
   output logic                  vec_valid,
   output logic [4:0]            vec_slot,
   output logic                  vec_first,
@@ -703,6 +704,8 @@ module psf_pixel #(
     .d       (rt_add_y),
     .q       (fill_term)
   );
+
+  assign vec_soon = vector_load;
 
   // presented vector; entries past n are forced to zero
   logic [8:0]       used;

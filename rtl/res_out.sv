@@ -3,6 +3,7 @@ module res_out (
   input  logic             rst_n,
   input  logic             scan_en,
 
+  input  logic             result_soon,
   input  logic             res_valid,
   output logic             res_ready,
   input  logic [31:0]      res_tag,
@@ -20,6 +21,28 @@ module res_out (
   output logic             m_axis_tlast,
   input  logic             m_axis_tready
 );
+
+  // result clock, open from the cycle before a record is offered until the last beat has left
+  logic unit_on;
+  logic unit_clk;
+  logic notice_q;
+  logic have_q;
+  logic out_valid_q;
+  logic skid_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      unit_on <= 1'b1;
+    else
+      unit_on <= result_soon | res_valid | notice_q | have_q | out_valid_q | skid_valid_q;
+  end
+
+  cg_cell u_cg_unit (
+    .clk     (clk),
+    .en      (unit_on),
+    .test_en (scan_en),
+    .gclk    (unit_clk)
+  );
 
   // record
   logic             record_clk;
@@ -39,7 +62,7 @@ module res_out (
   assign res_ready = ready_q;
 
   cg_cell u_cg_record (
-    .clk     (clk),
+    .clk     (unit_clk),
     .en      (res_valid),
     .test_en (scan_en),
     .gclk    (record_clk)
@@ -60,8 +83,6 @@ module res_out (
   end
 
   // beat source
-  logic        notice_q;
-  logic        have_q;
   logic [2:0]  beat_q;
   logic        source_valid;
   logic        source_last;
@@ -93,10 +114,8 @@ module res_out (
   end
 
   // skid buffer
-  logic        out_valid_q;
   logic        out_last_q;
   logic [63:0] out_data_q;
-  logic        skid_valid_q;
   logic        skid_last_q;
   logic [63:0] skid_data_q;
   logic        feed_q;
@@ -127,18 +146,27 @@ module res_out (
     end
   end
 
+  // A reset of one cycle can come while the result clock is stopped, so the notice and the output
+  // register's gate enable run on the free clock and see every reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
       notice_q <= 1'b1;
+      feed_q <= 1'b1;
+    end else begin
+      notice_q <= notice_n;
+      feed_q <= notice_n | have_n | skid_valid_n;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
       have_q <= 1'b0;
       beat_q <= 3'd0;
       out_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
-      feed_q <= 1'b1;
     end else begin
       ready_q <= ~have_n;
-      notice_q <= notice_n;
       have_q <= have_n;
       if (load)
         beat_q <= 3'd0;
@@ -146,7 +174,6 @@ module res_out (
         beat_q <= beat_q + 3'd1;
       out_valid_q <= out_valid_n;
       skid_valid_q <= skid_valid_n;
-      feed_q <= notice_n | have_n | skid_valid_n;
     end
   end
 
@@ -154,14 +181,14 @@ module res_out (
   // enables their clocks. An empty skid register follows the source, so the port's ready selects only
   // the output register's load.
   cg_cell u_cg_out (
-    .clk     (clk),
+    .clk     (unit_clk),
     .en      (feed_q),
     .test_en (scan_en),
     .gclk    (out_clk)
   );
 
   cg_cell u_cg_skid (
-    .clk     (clk),
+    .clk     (unit_clk),
     .en      (feed_q),
     .test_en (scan_en),
     .gclk    (skid_clk)

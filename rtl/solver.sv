@@ -6,6 +6,7 @@ module solver #(
   input  logic                   scan_en,
   input  logic                   test_mode,
 
+  input  logic                   solve_soon,
   input  logic                   start,
   input  logic                   ll_only,
   input  logic [1:0]             m,
@@ -22,6 +23,7 @@ module solver #(
   output logic                   dropped,
   output logic                   converged,
 
+  output logic                   lane_rd_active,
   output logic [LANES-1:0]       lane_rd_en,
   output logic [LANES-1:0][4:0]  lane_rd_addr,
   input  logic [LANES-1:0][31:0] lane_rd_data
@@ -66,6 +68,24 @@ module solver #(
   logic       readout_done;
   logic       corner_loaded;
   logic       done_event;
+  logic [5:1] slot_q;
+  logic [2:1] arith_q;
+  logic       divider_busy;
+  logic       readout_busy;
+
+  // solver clock, open from the cycle before start until the pipelines, the lane read-out and the divider
+  // are empty. The read-out can outlive a fit that fails at its first pivot.
+  logic unit_on;
+  logic unit_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      unit_on <= 1'b1;
+    else
+      unit_on <= solve_soon || start || running || slot_q != '0 || arith_q != '0 || divider_busy || readout_busy;
+  end
+
+  cg_cell u_cg_unit (.clk(clk), .en(unit_on), .test_en(scan_en), .gclk(unit_clk));
 
   assign n_start = 4'd1 + 4'(m) + 4'(m) + 4'(m);
   assign n_now = start ? n_start : n;
@@ -73,7 +93,7 @@ module solver #(
   assign flush = start || fail_q;
   assign finish = running && (((ll_mode || fail_q) && corner_loaded) || done_event);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       done <= 1'b0;
@@ -85,7 +105,7 @@ module solver #(
 
   logic start_clk;
 
-  cg_cell u_cg_start (.clk(clk), .en(start), .test_en(scan_en), .gclk(start_clk));
+  cg_cell u_cg_start (.clk(unit_clk), .en(start), .test_en(scan_en), .gclk(start_clk));
 
   // settings are held from start to done
   logic [31:0] floor_q;
@@ -114,12 +134,13 @@ module solver #(
   solver_readout #(
     .LANES (LANES)
   ) u_readout (
-    .clk            (clk),
+    .clk            (unit_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .start          (start),
     .ll_only        (ll_now),
     .n              (n_now),
+    .active         (lane_rd_active),
     .lane_rd_en     (lane_rd_en),
     .lane_rd_addr   (lane_rd_addr),
     .pre_valid      (pre_valid),
@@ -129,7 +150,8 @@ module solver #(
     .pre_odd_ok     (pre_odd_ok),
     .data_lane_even (data_lane_even),
     .data_lane_odd  (data_lane_odd),
-    .finished       (readout_done)
+    .finished       (readout_done),
+    .busy           (readout_busy)
   );
 
   logic [31:0] lane_even;
@@ -182,7 +204,7 @@ module solver #(
   logic [6:0] read_addr;
 
   solver_sequencer u_sequencer (
-    .clk           (clk),
+    .clk           (unit_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .start         (start),
@@ -223,13 +245,12 @@ module solver #(
 
   stage_t     stage [7];
   logic [5:0] slot;
-  logic [5:1] slot_q;
 
   assign stage[0] = '{valid: op_valid, kind: op_kind, row: op_row, col: op_col, half: op_half, bottom: op_bottom,
                       word_write: op_word_write, pivot: op_pivot, closing: op_closing};
   assign slot = {slot_q, op_slot};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n || flush)
       slot_q <= '0;
     else
@@ -240,7 +261,7 @@ module solver #(
     logic   stage_clk;
     stage_t stage_q;
 
-    cg_cell u_cg_stage (.clk(clk), .en(slot[s-1]), .test_en(scan_en), .gclk(stage_clk));
+    cg_cell u_cg_stage (.clk(unit_clk), .en(slot[s-1]), .test_en(scan_en), .gclk(stage_clk));
 
     always_ff @(posedge stage_clk) begin
       stage_q <= stage[s-1];
@@ -294,7 +315,7 @@ module solver #(
 
   logic write_req;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n || flush) begin
       column_l_en <= '0;
       column_next_en <= '0;
@@ -346,7 +367,7 @@ module solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       corner_en <= 1'b0;
       from_lane <= 1'b0;
@@ -368,9 +389,9 @@ module solver #(
   assign select_2 = slot[2];
   assign select_5 = slot[5];
 
-  cg_cell u_cg_select_2 (.clk(clk), .en(select_2), .test_en(scan_en), .gclk(enable_clk_2));
-  cg_cell u_cg_select_5 (.clk(clk), .en(select_5), .test_en(scan_en), .gclk(enable_clk_5));
-  cg_cell u_cg_select_pre (.clk(clk), .en(pre_valid), .test_en(scan_en), .gclk(enable_clk_pre));
+  cg_cell u_cg_select_2 (.clk(unit_clk), .en(select_2), .test_en(scan_en), .gclk(enable_clk_2));
+  cg_cell u_cg_select_5 (.clk(unit_clk), .en(select_5), .test_en(scan_en), .gclk(enable_clk_5));
+  cg_cell u_cg_select_pre (.clk(unit_clk), .en(pre_valid), .test_en(scan_en), .gclk(enable_clk_pre));
 
   logic [1:0] add_source;
   logic       add_high;
@@ -378,7 +399,7 @@ module solver #(
   logic       add_negate;
   logic       add_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n || flush)
       add_valid <= 1'b0;
     else
@@ -443,7 +464,7 @@ module solver #(
   end
 
   fp_mul u_mul (
-    .clk       (clk),
+    .clk       (unit_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (op_valid),
@@ -453,8 +474,16 @@ module solver #(
     .y         (product)
   );
 
+  // the multiplier and the adder drain for two cycles after a failed pivot flushes the stages
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n)
+      arith_q <= '0;
+    else
+      arith_q <= {arith_q[1], op_valid | add_valid};
+  end
+
   fp_add u_add (
-    .clk       (clk),
+    .clk       (unit_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (add_valid),
@@ -486,7 +515,7 @@ module solver #(
   assign root_arrive = root_done && root_phase == ROOT_DIV;
   assign r_ready = inverse_avail || root_arrive;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n || start) begin
       root_phase <= ROOT_IDLE;
       root_start <= 1'b0;
@@ -521,14 +550,14 @@ module solver #(
   end
 
   fp_divsqrt u_divsqrt (
-    .clk     (clk),
+    .clk     (unit_clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .start   (root_start),
     .op_sqrt (root_sqrt),
     .a       (root_sqrt ? pivot_value : FP_ONE),
     .b       (root),
-    .busy    (),
+    .busy    (divider_busy),
     .done    (root_done),
     .y       (root)
   );
@@ -543,7 +572,7 @@ module solver #(
 
   assign sram_req = read_req || write_req;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       sram_ce <= 1'b0;
       sram_we <= 1'b0;
@@ -557,7 +586,7 @@ module solver #(
 
   logic addr_clk;
 
-  cg_cell u_cg_addr (.clk(clk), .en(sram_req), .test_en(scan_en), .gclk(addr_clk));
+  cg_cell u_cg_addr (.clk(unit_clk), .en(sram_req), .test_en(scan_en), .gclk(addr_clk));
 
   always_ff @(posedge addr_clk) begin
     if (read_req)
@@ -569,7 +598,8 @@ module solver #(
   end
 
   sram_128x64 u_state (
-    .clk       (clk),
+    .clk       (unit_clk),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .ce        (sram_ce),
     .we        (sram_we),
@@ -580,7 +610,7 @@ module solver #(
 
   logic read_clk;
 
-  cg_cell u_cg_read (.clk(clk), .en(read_back), .test_en(scan_en), .gclk(read_clk));
+  cg_cell u_cg_read (.clk(unit_clk), .en(read_back), .test_en(scan_en), .gclk(read_clk));
 
   always_ff @(posedge read_clk) begin
     read_word <= sram_rdata;
@@ -589,8 +619,8 @@ module solver #(
   logic write_low_clk;
   logic write_high_clk;
 
-  cg_cell u_cg_write_low (.clk(clk), .en(write_low_en), .test_en(scan_en), .gclk(write_low_clk));
-  cg_cell u_cg_write_high (.clk(clk), .en(write_high_en), .test_en(scan_en), .gclk(write_high_clk));
+  cg_cell u_cg_write_low (.clk(unit_clk), .en(write_low_en), .test_en(scan_en), .gclk(write_low_clk));
+  cg_cell u_cg_write_high (.clk(unit_clk), .en(write_high_en), .test_en(scan_en), .gclk(write_high_clk));
 
   always_ff @(posedge write_low_clk) begin
     if (from_lane)
@@ -621,11 +651,11 @@ module solver #(
 
     assign param_load = start || param_en[i];
 
-    cg_cell u_cg_column_l (.clk(clk), .en(column_l_en[i]), .test_en(scan_en), .gclk(column_l_clk));
-    cg_cell u_cg_column_next (.clk(clk), .en(column_next_en[i]), .test_en(scan_en), .gclk(column_next_clk));
-    cg_cell u_cg_pending (.clk(clk), .en(pending_en[i]), .test_en(scan_en), .gclk(pending_clk));
-    cg_cell u_cg_inverse (.clk(clk), .en(inverse_en[i]), .test_en(scan_en), .gclk(inverse_clk));
-    cg_cell u_cg_param (.clk(clk), .en(param_load), .test_en(scan_en), .gclk(param_clk));
+    cg_cell u_cg_column_l (.clk(unit_clk), .en(column_l_en[i]), .test_en(scan_en), .gclk(column_l_clk));
+    cg_cell u_cg_column_next (.clk(unit_clk), .en(column_next_en[i]), .test_en(scan_en), .gclk(column_next_clk));
+    cg_cell u_cg_pending (.clk(unit_clk), .en(pending_en[i]), .test_en(scan_en), .gclk(pending_clk));
+    cg_cell u_cg_inverse (.clk(unit_clk), .en(inverse_en[i]), .test_en(scan_en), .gclk(inverse_clk));
+    cg_cell u_cg_param (.clk(unit_clk), .en(param_load), .test_en(scan_en), .gclk(param_clk));
 
     logic [31:0] column_l_q;
     logic [31:0] column_next_q;
@@ -677,9 +707,9 @@ module solver #(
   logic corner_clk;
   logic delta_clk;
 
-  cg_cell u_cg_pivot (.clk(clk), .en(pivot_en), .test_en(scan_en), .gclk(pivot_clk));
-  cg_cell u_cg_corner (.clk(clk), .en(corner_en), .test_en(scan_en), .gclk(corner_clk));
-  cg_cell u_cg_delta (.clk(clk), .en(delta_en), .test_en(scan_en), .gclk(delta_clk));
+  cg_cell u_cg_pivot (.clk(unit_clk), .en(pivot_en), .test_en(scan_en), .gclk(pivot_clk));
+  cg_cell u_cg_corner (.clk(unit_clk), .en(corner_en), .test_en(scan_en), .gclk(corner_clk));
+  cg_cell u_cg_delta (.clk(unit_clk), .en(delta_en), .test_en(scan_en), .gclk(delta_clk));
 
   always_ff @(posedge pivot_clk) begin
     pivot_value <= pivot_in;
@@ -708,7 +738,7 @@ module solver #(
   logic dropped_q;
   logic converged_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       dropped_q <= 1'b0;
       converged_q <= 1'b0;

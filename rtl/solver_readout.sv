@@ -9,6 +9,7 @@ module solver_readout #(
   input  logic                          ll_only,
   input  logic [3:0]                    n,
 
+  output logic                          active,
   output logic [LANES-1:0]              lane_rd_en,
   output logic [LANES-1:0][4:0]         lane_rd_addr,
 
@@ -19,7 +20,8 @@ module solver_readout #(
   output logic                          pre_odd_ok,
   output logic [$clog2(LANES)-1:0]      data_lane_even,
   output logic [$clog2(LANES)-1:0]      data_lane_odd,
-  output logic                          finished
+  output logic                          finished,
+  output logic                          busy
 );
 
   localparam int LANE_BITS = $clog2(LANES);
@@ -39,7 +41,6 @@ module solver_readout #(
 
   // word iterator
   // the corner follows word 0 of column 0, so LL is in place when the first pivot fails
-  logic                 active;
   logic                 detour;
   logic [3:0]           col;
   logic [2:0]           pair;
@@ -212,6 +213,8 @@ module solver_readout #(
         finished <= 1'b1;
     end
   end
+
+  assign busy = active || issue_valid || pre_valid || data_valid;
 
   logic pre_clk;
   logic data_clk;

@@ -50,6 +50,7 @@ module solver_sequencer (
   logic [2:0] pair;
   logic [3:0] count;
   logic       parity;
+  logic       engaged;
 
   // words of a pivot start on even cycles, so SRAM reads and writes never meet
   logic go;
@@ -246,7 +247,8 @@ module solver_sequencer (
       state <= IDLE;
       parity <= 1'b0;
     end else begin
-      parity <= !parity;
+      if (engaged)
+        parity <= !parity;
       case (cur_state)
         FACTOR: begin
           if (cur_half) begin
@@ -286,7 +288,6 @@ module solver_sequencer (
 
   logic state_clk;
   logic running;
-  logic engaged;
 
   assign running = start || engaged;
 

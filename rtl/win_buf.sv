@@ -19,6 +19,7 @@ module win_buf (
   input  logic        win_release,
   output logic        win_held,
 
+  input  logic        pix_rd_soon,
   input  logic        pix_rd_en,
   input  logic [6:0]  pix_rd_idx,
   output logic [31:0] pix_rd_data
@@ -364,6 +365,7 @@ module win_buf (
 
   sram_256x64 u_bank0 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .ce        (bank_ce[0]),
     .we        (write_q[0]),
@@ -374,6 +376,7 @@ module win_buf (
 
   sram_256x64 u_bank1 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .ce        (bank_ce[1]),
     .we        (write_q[1]),
@@ -391,7 +394,25 @@ module win_buf (
   logic [1:0][63:0] read_word;
   logic [63:0]      out_word;
 
+  // read side clock, open while the evaluator runs a pass and for the answer of its last read
+  logic read_on;
+  logic read_side_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_on <= 1'b1;
+    else
+      read_on <= pix_rd_soon | pix_rd_en;
+  end
+
+  cg_cell u_cg_read_side (
+    .clk     (clk),
+    .en      (read_on),
+    .test_en (scan_en),
+    .gclk    (read_side_clk)
+  );
+
+  always_ff @(posedge read_side_clk) begin
     if (!rst_n)
       read_pend_q <= 2'b00;
     else
@@ -402,7 +423,7 @@ module win_buf (
   logic request_clk;
   logic answer_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_side_clk) begin
     if (!rst_n)
       read_any_q <= 1'b0;
     else
@@ -410,14 +431,14 @@ module win_buf (
   end
 
   cg_cell u_cg_request (
-    .clk     (clk),
+    .clk     (read_side_clk),
     .en      (pix_rd_en),
     .test_en (scan_en),
     .gclk    (request_clk)
   );
 
   cg_cell u_cg_answer (
-    .clk     (clk),
+    .clk     (read_side_clk),
     .en      (read_any_q),
     .test_en (scan_en),
     .gclk    (answer_clk)
@@ -438,7 +459,7 @@ module win_buf (
     logic [63:0] word_q;
 
     cg_cell u_cg_word (
-      .clk     (clk),
+      .clk     (read_side_clk),
       .en      (read_pend_q[k]),
       .test_en (scan_en),
       .gclk    (word_clk)

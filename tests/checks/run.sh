@@ -42,6 +42,11 @@ expect_failure gating_behavioural "'always' is not netlist text" \
 XSTATE_OUT=$out/xstate expect_failure xstate_ring_valid_unreset "xstate: ring_out_valid is unknown" \
   tools/xstate.sh tests/checks/xstate_ring_valid_unreset.patch
 
+# bench with the gate monitor, the evaluator's coarse gate woken a cycle after pass_start
+GATE_OUT=$out/gate_eval_wake_late expect_failure gate_eval_wake_late \
+  "^FAIL gate monitor: BENCH FAIL gate monitor at .*u_psf_eval.* asserted while its clock is stopped" \
+  tests/checks/gate_monitor.sh tests/checks/gate_eval_wake_late.patch
+
 # power: parasitics that are not there, then the quarter-load run at the full rate
 expect_failure power_missing_spef "SPEF is missing" \
   python3 scripts/power_ratio.py "${1:-build/fennel_lfe/synth/synth.v}" \

@@ -29,22 +29,25 @@ module acc_lane_tb #(
       .LANE  (lane),
       .LANES (LANES)
     ) u_lane (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (1'b0),
-      .test_mode (test_mode),
-      .vec_valid (vec_valid),
-      .vec_slot  (vec_slot),
-      .vec_first (vec_first),
-      .vec_n     (vec_n),
-      .vec_j     (vec_j),
-      .vec_w     (vec_w),
-      .vec_r     (vec_r),
-      .vec_term  (vec_term),
-      .busy      (busy[lane]),
-      .rd_en     (rd_en[lane]),
-      .rd_addr   (rd_addr[lane]),
-      .rd_data   (rd_data[lane])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (1'b0),
+      .test_mode   (test_mode),
+      .vec_valid   (vec_valid),
+      .vec_slot    (vec_slot),
+      .vec_first   (vec_first),
+      .vec_n       (vec_n),
+      .vec_j       (vec_j),
+      .vec_w       (vec_w),
+      .vec_r       (vec_r),
+      .vec_term    (vec_term),
+      .vec_soon    (1'b1),
+      .busy        (busy[lane]),
+      .solve_start (1'b0),
+      .rd_active   (1'b1),
+      .rd_en       (rd_en[lane]),
+      .rd_addr     (rd_addr[lane]),
+      .rd_data     (rd_data[lane])
     );
   end
 
@@ -58,6 +61,7 @@ module acc_lane_tb #(
 
   rf_32x46 u_rf_alone (
     .clk       (clk),
+    .scan_en   (1'b0),
     .test_mode (test_mode),
     .re        (rf_re),
     .raddr     (rf_raddr),

@@ -73,6 +73,7 @@ module fit_seq_tb;
     .win_pixsum    (win_pixsum),
     .win_border    (win_border),
     .win_peak      (win_peak),
+    .win_held      (1'b1),
     .win_release   (win_release),
     .cfg_hold      (cfg_hold),
     .cfg_limit     (cfg_limit),

@@ -41,6 +41,7 @@ module psf_eval_tb;
     .rst_n       (rst_n),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
+    .pass_soon   (1'b1),
     .pass_start  (pass_start),
     .pass_m      (pass_m),
     .par         (par),

@@ -8,6 +8,7 @@ module res_out_tb;
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
   logic             scan_en = 1'b0;
+  logic             result_soon = 1'b1;
   logic             res_valid = 1'b0;
   logic             res_ready;
   logic [31:0]      res_tag = '0;

@@ -32,6 +32,7 @@ module solver_tb #(
     .rst_n        (rst_n),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
+    .solve_soon   (1'b1),
     .start        (start),
     .ll_only      (ll_only),
     .m            (m),

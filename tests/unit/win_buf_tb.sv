@@ -22,6 +22,7 @@ module win_buf_tb;
   logic [6:0]  win_peak;
   logic        win_release = 1'b0;
   logic        win_held;
+  logic        pix_rd_soon = 1'b1;
   logic        pix_rd_en = 1'b0;
   logic [6:0]  pix_rd_idx = 7'd0;
   logic [31:0] pix_rd_data;
