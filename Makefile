@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place stitch cts route eco final signoff views ci early equivalence check-floorplan unit bench picture clean FORCE
+.PHONY: synth floorplan place stitch cts route eco final signoff views ci early equivalence check-floorplan unit bench gate-monitor picture clean FORCE
 
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
@@ -90,6 +90,7 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png
 	python3 scripts/power_ratio.py $(BUILD_DIR)/final/final.v --spef $(BUILD_DIR)/final/final.slow.spef \
 	    --out $(BUILD_DIR)/power --jobs 4 || status=1; \
 	tools/xstate.sh || status=1; \
+	tests/checks/gate_monitor.sh || status=1; \
 	tools/scan_shift.sh $(BUILD_DIR)/final/final.v || status=1; \
 	exit $$status
 
@@ -144,7 +145,10 @@ unit:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-ci: bench place equivalence early check-floorplan
+gate-monitor:
+	tests/checks/gate_monitor.sh
+
+ci: bench gate-monitor place equivalence early check-floorplan
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff-bench build/signoff-full $(VIEWS_DIR)

@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below is a
 case that failed on the plan as first written, the change that was made, and
 the bench run or check that covers it. A second set of cases (R2-1 to R2-6)
-came from a later reading of the plan and the requirements.
+came from a later reading of the plan and the requirements. The coarse clock
+gates per unit changed the clock structure after RTL freeze, and their plan was
+reviewed in the same way (CG-1 to CG-5).
 
 Bench runs are those of ``tb/fennel_lfe_tb.sv``, selected by ``+test=NAME``.
 
@@ -46,4 +48,21 @@ Bench runs are those of ``tb/fennel_lfe_tb.sv``, selected by ``+test=NAME``.
          with default settings and a half-written table
   R2-6   The rest of a window cut by reset was answered  medium    Length errors before the first correct window    bench ``core_reset``
          with pixel data as its tag                                after a reset carry status 9 and a zero tag
+  CG-1   A core reset of one cycle while the result      medium    The feed flop stays on the free clock beside     not run: rst_n must be low for
+         port idles after a result leaves the feed                 the notice flop                                  four cycles (integration notes),
+         flop at 0 under a closed gate, and the reset                                                               so the case lies outside the
+         notice carries the last result beat                                                                        interface; shown on a copy
+  CG-2   A fit that fails at its first pivot closes      high      The solver's gate stays open while the lane      bench ``numeric``: SRAMs quiet
+         the solver's gate while its lane read-out                 read-out is busy                                 after the ``pivot`` case; gate
+         runs, so a register file is read every cycle                                                               monitor, ``numeric`` run
+         until the next solve
+  CG-3   The clock tree hangs all clock pins of a        high      One gate for both ports of the register file,    sign-off ``gatesim`` (bench on
+         macro on one buffer, so separate read and                 enabled by read or write                         the routed netlist), ``equiv``
+         write gates would clock the read port only
+         in write cycles
+  CG-4   The plan gave no power estimate                 low       Idle and quarter-load power measured on the      ``scripts/power_ratio.py`` on
+                                                                   routed netlist                                   the routed netlist
+  CG-5   The gate monitor sees only an enable without    low       The three checks above; the monitor runs on the  ``tests/checks/gate_monitor.sh``
+         a clock edge, not a stale flop, a gate held               RTL only, over every bench run                   over every bench run
+         open or a layout fault
   =====  ==============================================  ========  ===============================================  ================================
