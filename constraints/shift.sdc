@@ -57,6 +57,12 @@ set_input_delay {*}$ring_edge -min 0 $ring_inputs
 set_output_delay {*}$ring_edge -max 5000 $ring_outputs
 set_output_delay {*}$ring_edge -min 0 $ring_outputs
 
+# synchronizer inputs
+# In shift the first stages of the handshake synchronizers take their scan inputs, so the level from the
+# other clock on their D pins captures nothing. Their hold is not checked, so that no hold buffer comes
+# between the sending flop and the first stage.
+set_false_path -hold -to [get_pins {u_cfg_regs/u_sync_req/stage1$_DFF_P_/D u_cfg_regs/u_sync_ack/stage1$_DFF_P_/D}]
+
 # resets
 # In shift the raw resets are held still and get the same budget as every other port, so they are timed
 # against their own clocks with hold kept.
