@@ -80,10 +80,12 @@ runs/layout.png: $(BUILD_DIR)/final/final.odb flow/picture.tcl
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/final/picture.log 2>&1
 
 # sign-off of the final layout
+# SIGNOFF_FLAGS passes --record after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 # Every check runs, and the target fails afterwards if any of them failed.
 signoff: $(BUILD_DIR)/final/final.gds runs/layout.png
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff-full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan/floorplan.def --placed $(BUILD_DIR)/final/final.def || status=1; \
 	python3 scripts/check_gating.py $(BUILD_DIR)/final/final.v || status=1; \
 	python3 scripts/check_vt.py $(BUILD_DIR)/final/final.v || status=1; \
