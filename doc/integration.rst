@@ -99,7 +99,8 @@ Constraints
 ~~~~~~~~~~~
 
 The shipped SDC is standard SDC that a plain timer reads with the netlist and
-nothing else. It names no pin inside the block. The port budgets in the
+nothing else. It names no pin inside the block, except the D pins of the two
+handshake synchronizers' first stages in shift, whose hold is not checked. The port budgets in the
 block's own constraints follow the clock tree, so in the shipped SDC they are
 set against copies of the clocks, ``clk_ports`` and ``ring_clk_ports``. A
 copy's source latency is the early and late arrival of its clock at the

@@ -56,7 +56,7 @@ def signature(command):
         end = cuts[index + 1][0] if index + 1 < len(cuts) else len(command)
         names = set()
         for braced, bare in OBJECTS.findall(command[start:end]):
-            names.update((braced or bare).split())
+            names.update(name.replace("\\", "") for name in (braced or bare).split())
         points[option] = frozenset(names)
     return words[0], flags, points
 
