@@ -4,6 +4,51 @@ Integration notes
 These notes are for the chip that instantiates ``fennel_lfe``. The ports and
 their behaviour are defined in :doc:`interface`.
 
+Pin order
+---------
+
+The pin order is frozen with the RTL. Signal pins are on M5, 24 nm wide, and
+the positions below are the pin centres from the die's lower left corner in
+the routed layout of run r010. The stream pins follow the stream switch's port
+list from west to east along the north edge (y = 136.476 um), at a pitch of
+1.536 um inside each bus.
+
+  ========================  ==================  ==================
+  north edge                from x (um)         to x (um)
+  ========================  ==================  ==================
+  ``s_axis_tvalid``         2.940
+  ``s_axis_tready``         4.476
+  ``s_axis_tdata[0:63]``    6.012               102.780
+  ``s_axis_tlast``          104.316
+  ``m_axis_tvalid``         108.828
+  ``m_axis_tready``         110.364
+  ``m_axis_tdata[0:63]``    111.900             208.668
+  ``m_axis_tlast``          210.204
+  ========================  ==================  ==================
+
+The ring, clock, reset, scan and test pins take the middle of the south edge,
+from west to east.
+
+  ========================  ==================  ==================
+  south edge                from x (um)         to x (um)
+  ========================  ==================  ==================
+  ``ring_clk``              90.204
+  ``ring_rst_n``            91.068
+  ``ring_in_data[0:7]``     91.932              97.980
+  ``ring_in_valid``         98.844
+  ``ring_out_data[0:7]``    99.708              105.756
+  ``ring_out_valid``        106.620
+  ``clk``                   107.724
+  ``rst_n``                 108.300
+  ``scan_en``               109.548
+  ``test_mode``             110.508
+  ``scan_in[0:7]``          111.468             118.188
+  ``scan_out[0:7]``         119.148             125.868
+  ========================  ==================  ==================
+
+The supplies come in on M9 straps of 1.6 um at a 10.8 um pitch across the
+whole die, VDD and VSS side by side.
+
 Clocks and resets
 -----------------
 
@@ -27,22 +72,108 @@ In operation ``scan_en`` and ``test_mode`` must be tied to 0. In scan shift
 both are 1 and both clocks run at 100 MHz. ``test_mode`` holds every SRAM's
 enables low, so the memories keep their contents through scan tests.
 
-The layout has eight scan chains, ``scan_in[c]`` to ``scan_out[c]``, of
-2,303 flops (chains 0 to 3) or 2,302 flops (chains 4 to 7). Each flop
-inverts, so a chain of odd length returns its input inverted. Chain 7
-starts with the 521 flops of the ``ring_clk`` domain, which reach the core
-flops through a lockup latch, so ``scan_in[7]`` is timed against
-``ring_clk`` and the other scan inputs against ``clk``. The shift
-constraints give both clocks a 10 ns period with their rising edges
-together, and the tester must drive them so. The SRAMs are not in any chain.
+The layout of run r010 has eight scan chains, ``scan_in[c]`` to
+``scan_out[c]``, of 2,305 flops (chains 0 and 1) or 2,304 flops (chains 2 to
+7), 18,434 in all. Each flop inverts, so a chain of odd length returns its
+input inverted. Chain 7 starts with the 522 flops of the ``ring_clk``
+domain, which reach the core flops through a lockup latch on ``ring_clk``,
+so ``scan_in[7]`` is timed against ``ring_clk`` and the other scan inputs
+against ``clk``. The tester must drive both clocks at 100 MHz with their
+rising edges together, because shift is timed with the two clocks as one
+synchronous pair, with setup and hold. The lockup latch opens on the falling
+edge and holds the bit for about half a period, which gives the path into
+the first core flop +4,858.3 ps of setup and +4,971.6 ps of hold at SS, and
++4,904.2 ps and +4,984.0 ps at FF (flow, run r010). Every clock gate takes
+``scan_en`` on its test enable, so all flops shift. The SRAMs are not in any
+chain, and no chain ends on a synchronizer's first stage.
 
 Configuration after reset
 -------------------------
 
-Every core reset sets the hold bit. The master must write the settings and,
-after power-up, the Gaussian table before it clears the hold bit. The table
-survives a core reset. Until the hold bit is cleared the block accepts up to
-two windows and then holds ``s_axis_tready`` low.
+After power-up both resets are asserted together. The master then waits for
+``ring_out_valid`` to have been low for a cycle, writes the Gaussian table
+and the settings over the ring while the hold bit is set, and clears the hold
+bit. Windows may be offered at any time, and up to two are taken and kept
+until the hold bit is cleared.
+
+A core reset alone sets the hold bit again and returns the settings to their
+defaults, so the master must write the settings and then clear the hold bit.
+The table keeps its contents. The first result beat after the reset is the
+reset notice (all ones), and a result that the reset cut short is never
+completed, so the receiver drops an unfinished result when the notice
+arrives. Ring requests met during the reset are answered after it, against
+the default values.
+
+A ring reset alone leaves the core fitting with its settings and table. A
+request whose frame the reset cut may or may not have been performed, so the
+master repeats every request that got no acknowledge. A frame must not start
+in the first ``ring_clk`` cycle after the reset ends, because the node waits
+for ``ring_in_valid`` to be low for a cycle before it takes the next frame.
+
+Power
+-----
+
+The figures below are from run r010 at the TT corner (0.7 V, 25 C), on the
+routed netlist with its parasitics, with the activity of the bench's runs:
+the workload for full load, 20 us with no windows for idle, and windows at a
+quarter of the sustained rate for quarter load. The standard-cell figures
+and ratios come from ``scripts/power_ratio.py``, and the total from the
+sign-off's ``power`` check. SRAM figures rest on the SRAMs' typical-only
+Liberty and are estimates.
+
+  ==============================  ============  ==========  ==============
+  load                            standard      share of    SRAMs
+                                  cells         full load   (estimate)
+  ==============================  ============  ==========  ==============
+  full load (workload)            12.33 mW      100%        13.93 mW
+  quarter load                    3.60 mW       29.20%      4.26 mW
+  idle, clock running             0.65 mW       5.24%       1.03 mW
+  ==============================  ============  ==========  ==============
+
+The sign-off gives 38.3 mW for the whole block at full load: 12.35 mW in
+standard cells, which agrees with the script within 0.2%, and 25.96 mW in the
+SRAMs. The sign-off and the script take the SRAMs' power from the same
+Liberty but from different activity, so their SRAM figures differ. The
+script's ratios count standard cells only, as the targets do. At idle the
+clock tree above the coarse clock gates takes 0.24 mW and leakage 0.19 mW.
+Each unit's coarse gate is closed at idle, and 66 clk registers stay on the
+free clock (the gate enables, the window buffer's input side, the
+configuration handshake and the reset notice), as ``doc/spec.rst`` lists.
+
+The sign-off's static IR drop takes each instance's power from its power
+check at full load. The SRAMs' power then comes from their typical Liberty:
+1.7 to 1.8 mW for each 256x64 or 128x64 macro and 4.6 to 4.8 mW for each
+register file, all above the 1.5 mW a macro that the requirements assume.
+The drop is 1.71% on VDD and 1.65% on VSS, worst at the register file of
+lane 3, against a limit of 3%. A chip that adds its own grid's drop must
+share the 3% between the levels.
+
+Throughput
+----------
+
+One engine's sustained throughput at 900 MHz follows from the bench's
+workload run on the RTL, which the sign-off's bench check repeats (run r010).
+A window's cycles are the mean interval between the first beats of successive
+results, with windows offered back to back and results taken at once, grouped
+by the number of emitters in the later result. Cycles per iteration come from
+the calibration windows, as the difference in latency between iteration
+limits, divided by the difference in iterations.
+
+  ===========================  ================  ===============  ============
+  windows                      cycles a window   windows a        cycles an
+                                                 second           iteration
+  ===========================  ================  ===============  ============
+  one emitter                  6,342             141,911          596
+  two emitters                 12,149            74,080           1,168
+  three emitters               20,106            44,763           2,071
+  workload mix                 10,864            82,842
+  ===========================  ================  ===============  ============
+
+The workload's 14 windows end with no emitter (1), one (6), two (4) and three
+(3). One of its one-emitter windows holds only background and takes about
+11,800 cycles, because a false emitter is kept after the full iteration
+limits, which raises the one-emitter mean. The bound of 700 cycles an
+iteration for one emitter and 2,400 for three are goals of the sign-off.
 
 Views
 -----
