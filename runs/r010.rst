@@ -14,6 +14,17 @@ synchronous pair, the register files' own grid and the sign-off's extraction
 (r009). The bench gained the mid-traffic resets, the write race, the quiet
 stretches after a failed first pivot and the two-emitter figures.
 
+Two checks failed on the merged RTL before this run. The bench's numeric run
+found a register file enabled in the quiet cycles after a fit that failed at
+its first pivot, and the gate monitor found a register load in the solver's
+lane read-out under a stopped clock, in the same run::
+
+    BENCH FAIL numeric at 40723.1 ns: fennel_lfe_tb.dut.gen_lane[0].u_lane.u_rf.u_macro enabled in 4000 cycles after the failed fit of pivot g0 w0 tag 00070000
+    FAIL gate monitor: BENCH FAIL gate monitor at 36274.2 ns: register load in fennel_lfe_tb.dut.u_solver.u_readout asserted while its clock is stopped
+
+The solver's coarse gate had closed while the read-out was still draining.
+The gate now stays open while the read-out is busy, and both runs pass.
+
 ``make signoff SIGNOFF_FLAGS=--record`` ran once in a clean checkout of
 b1cad0d and took 65 minutes. Its DEF was byte for byte equal to the working
 build's. The sign-off ended::
