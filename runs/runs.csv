@@ -8,3 +8,4 @@ r008,2026-12-22,ade60d3,final,44.6,0.0,9.4,0,0,17601
 r009,2026-12-22,9810cd3,final,49.2,0.0,9.3,0,0,17618
 r010,2026-12-23,b1cad0d,final,37.4,0.0,9.5,0,0,17543
 r011,2026-12-23,ac98976,views,37.4,0.0,9.5,0,0,17543
+r012,2026-12-23,32888b7,release,37.4,0.0,9.5,0,0,17543
