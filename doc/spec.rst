@@ -92,7 +92,7 @@ The E = (n+1)(n+2)/2 sums form the lower triangle of an (n+1) x (n+1)
 matrix A, of which row n and column n border the normal matrix:
 
   ===================  ==========================================
-  entry (i, j), i >= j  sum over the 81 pixels of
+  entry, j <= i        sum over the 81 pixels of
   ===================  ==========================================
   i < n                ``mul(W[i], J[j])``, the normal matrix H
   i = n, j < n         ``mul(W[j], r)``, the gradient g
@@ -365,7 +365,31 @@ M9 straps, which carry the block's supply pins. Each strap layer holds VDD and
 VSS straps side by side, and the offset counts from the core's lower left
 corner.
 
-  =====  ==========  ========  ========  ============================
+  =====  ==========  ========  ========  ===================================
+  layer  width (um)  pitch     offset    role
+  =====  ==========  ========  ========  ===================================
+  M1     0.018       row       rails     cell rails
+  M2     0.018       row       rails     cell rails, vias to M5
+  M5     0.12        5.4 um    1.08 um   vertical straps
+  M6     0.288       5.4 um    1.08 um   horizontal straps
+  M7     0.544       10.8 um   5.4 um    vertical straps between signals
+  M8     1.6         10.8 um   5.4 um    supply pins
+  M9     1.6         10.8 um   5.4 um    supply pins
+  =====  ==========  ========  ========  ===================================
+
+Each SRAM macro gets M5 straps of its own at a 2.16 um pitch, which land on
+every M4 supply stripe of the macro and reach the core grid through the M6
+straps that cross it. The core grid stops 0.5 um short of each macro, except
+above the lane register files, where it stops 0.2 um short. Their tops lie at
+18.96 um and the VSS strap of M6 above them starts at 19.296 um, so only then do
+the core's M5 straps reach it with a whole via. Every via that the grid asks
+for is placed. The via arrays above M6 are spread to a cut pitch of 0.078 um on
+V6 and V7 and 0.114 um on V8, to keep their spacing rules.
+
+The static drop on each rail must stay under 3% of the supply, with every SRAM
+at full load. The largest drop is at the register file of lane 3, which draws
+its current through the M6 straps that cross it.
+
 Timing budget
 -------------
 

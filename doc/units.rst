@@ -104,26 +104,26 @@ without a coarse gate.
 win_buf
 -------
 
-  ===================  ===  ===================================================
-  signal               dir  meaning
-  ===================  ===  ===================================================
-  ``s_axis_*``         in   the input stream ports
-  ``win_ready``        out  the bank at the fit pointer holds a whole window
-  ``win_error``        out  with win_ready: that window was a length error
-  ``win_tag_valid``    out  with win_error: the tag is valid (status 8, not 9)
-  ``win_tag[31:0]``    out  the window's tag
-  ``win_pixsum[22:0]`` out  P, the sum of the 81 raw pixels
-  ``win_border[20:0]`` out  B, the sum of the 32 border pixels
-  ``win_peak[6:0]``    out  raster index of the brightest pixel
-  ``win_release``      in   pulse: the fit of that bank is over; the fit
-                            pointer moves to the other bank
-  ``win_held``         out  some bank holds a window (STATUS bit 1)
-  ``pix_rd_soon``      in   a pixel read can come in the next cycle
-  ``pix_rd_en``        in   pulse: read pixel ``pix_rd_idx[6:0]`` of the bank
-                            at the fit pointer
-  ``pix_rd_data``      out  that pixel as binary32 (raw x 2^-4), two cycles
-                            after ``pix_rd_en``
-  ===================  ===================================================
+  ====================  ===  ===================================================
+  signal                dir  meaning
+  ====================  ===  ===================================================
+  ``s_axis_*``          in   the input stream ports
+  ``win_ready``         out  the bank at the fit pointer holds a whole window
+  ``win_error``         out  with win_ready: that window was a length error
+  ``win_tag_valid``     out  with win_error: the tag is valid (status 8, not 9)
+  ``win_tag[31:0]``     out  the window's tag
+  ``win_pixsum[22:0]``  out  P, the sum of the 81 raw pixels
+  ``win_border[20:0]``  out  B, the sum of the 32 border pixels
+  ``win_peak[6:0]``     out  raster index of the brightest pixel
+  ``win_release``       in   pulse: the fit of that bank is over; the fit
+                             pointer moves to the other bank
+  ``win_held``          out  some bank holds a window (STATUS bit 1)
+  ``pix_rd_soon``       in   a pixel read can come in the next cycle
+  ``pix_rd_en``         in   pulse: read pixel ``pix_rd_idx[6:0]`` of the bank
+                             at the fit pointer
+  ``pix_rd_data``       out  that pixel as binary32 (raw x 2^-4), two cycles
+                             after ``pix_rd_en``
+  ====================  ===  ===================================================
 
 Banks fill alternately and are fitted in the same order. Raw pixels are
 stored four to a word, beat b at word b-1.
@@ -242,8 +242,10 @@ fit_seq
   ``cfg_limit[2:0][7:0]``      in   live iteration limits (element 0: one
                                     emitter)
   ``cfg_max_em[1:0]``          in
-  ``cfg_tol``, ``cfg_threshold``,  in  live settings, binary32
-  ``cfg_floor``, ``cfg_bg_min``,
+  ``cfg_tol``,                 in   live settings, binary32
+  ``cfg_threshold``,
+  ``cfg_floor``,
+  ``cfg_bg_min``,
   ``cfg_gain``
   ``engine_idle``              out  hold is set and no fit is running
   ``pass_*``, ``par``          out  to psf_eval; ``pass_done``,
@@ -257,9 +259,10 @@ fit_seq
   ``solve_start``,             out  to the solver, with ``m``, ``par_in`` and
   ``solve_ll_only``                 the window's floor, background minimum and
                                     tolerance
-  ``solve_done``, ``par_out``,  in  from the solver
-  ``ll``, ``fail``,
-  ``dropped``, ``converged``
+  ``solve_done``,              in   from the solver
+  ``par_out``, ``ll``,
+  ``fail``, ``dropped``,
+  ``converged``
   ``result_soon``              out  state FINISH, the cycle before ``res_valid``
                                     rises
   ``res_valid``                out  a result record is offered

@@ -1,5 +1,5 @@
 r009: frozen outline, shift clocks in step, register file vias, timer correlation
-================================================================================
+=================================================================================
 
 The flow changes of commits 83f4c2e to 9810cd3 were built on the RTL of r008 (synth.v sha256 43d0d8fd),
 so the layout differs from r008's only by them. The floorplan and
