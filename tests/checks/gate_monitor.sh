@@ -10,25 +10,14 @@ rm -rf "$out"
 mkdir -p "$out"
 cd "$root"
 
-test -f design.json || { echo "FAIL gate monitor: design.json is missing"; exit 1; }
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
-
-# patched copy
+source scripts/rtl_sources.sh
 if [ $# -gt 0 ] && [[ "$1" != +* ]]; then
-  test -f "$1" || { echo "FAIL gate monitor: no patch $1"; exit 1; }
-  patch_file=$(realpath "$1")
+  rtl_sources "gate monitor" "$out" "$1" || exit 1
   shift
-  mkdir -p "$out/copy"
-  cp -r rtl "$out/copy/rtl"
-  patch -p1 -d "$out/copy" --forward --batch < "$patch_file" > "$out/patch.log" \
-    || { cat "$out/patch.log"; echo "FAIL gate monitor: the patch does not apply"; exit 1; }
-  for index in "${!sources[@]}"; do
-    if [ -f "$out/copy/${sources[$index]}" ]; then
-      sources[$index]=$out/copy/${sources[$index]}
-    fi
-  done
+else
+  rtl_sources "gate monitor" "$out" || exit 1
 fi
+mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
 runs=("$*")
 if [ $# -eq 0 ]; then
   mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
