@@ -11,23 +11,8 @@ mkdir -p "$out"
 cd "$root"
 
 command -v poppy > /dev/null || { echo "FAIL xstate: poppy is not installed"; exit 1; }
-test -f design.json || { echo "FAIL xstate: design.json is missing"; exit 1; }
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-
-# patched copy
-if [ $# -gt 0 ]; then
-  test -f "$1" || { echo "FAIL xstate: no patch $1"; exit 1; }
-  patch_file=$(realpath "$1")
-  mkdir -p "$out/copy"
-  cp -r rtl "$out/copy/rtl"
-  patch -p1 -d "$out/copy" --forward --batch < "$patch_file" > "$out/patch.log" \
-    || { cat "$out/patch.log"; echo "FAIL xstate: the patch does not apply"; exit 1; }
-  for index in "${!sources[@]}"; do
-    if [ -f "$out/copy/${sources[$index]}" ]; then
-      sources[$index]=$out/copy/${sources[$index]}
-    fi
-  done
-fi
+source scripts/rtl_sources.sh
+rtl_sources xstate "$out" "$@" || exit 1
 
 for file in "${sources[@]}"; do
   test -f "$file" || { echo "FAIL xstate: $file is missing"; exit 1; }
