@@ -1,18 +1,29 @@
 #!/bin/bash
-# tools/equivalence.sh NETLIST WORK_DIR: proves a layout netlist equal to the RTL of design.json
+# tools/equivalence.sh NETLIST WORK_DIR [REVISION]: proves a netlist equal to the RTL of design.json, or to
+# the RTL of an earlier revision of the project when one is named
 set -euo pipefail
 
 netlist=$1
 work=$(mkdir -p "$2" && realpath "$2")
+revision=${3:-}
 stages=$(realpath "$BUILD_DIR/synth/stages")
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+
+rm -rf "$work/in"
+mkdir -p "$work/in"
+
+# reference sources
+source_root=.
+if [ -n "$revision" ]; then
+    source_root="$work/in/reference"
+    mkdir -p "$source_root"
+    git archive "$revision" design.json rtl | tar -x -C "$source_root"
+fi
+mapfile -t sources < <(cd "$source_root" && python3 -c 'import json, os; print("\n".join(os.path.realpath(name) for name in json.load(open("design.json"))["files"]))')
 if [ ${#sources[@]} -eq 0 ]; then
     echo "equivalence: design.json lists no files" >&2
     exit 1
 fi
 
-rm -rf "$work/in"
-mkdir -p "$work/in"
 cp "$netlist" "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 

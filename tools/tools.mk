@@ -14,5 +14,5 @@ SIMULATOR = poppy sim
 SIMULATOR_VERSION = poppy --version
 
 # equivalence
-EQUIVALENCE = tools/equivalence.sh $(1) $(2)
+EQUIVALENCE = tools/equivalence.sh $(1) $(2) $(3)
 EQUIVALENCE_VERSION = eqcheck --version
