@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place stitch cts route eco final signoff views ci early equivalence check-floorplan unit bench gate-monitor picture clean FORCE
+.PHONY: synth floorplan place stitch cts route eco final signoff views ci early equivalence equivalence-reference check-floorplan unit bench gate-monitor picture clean FORCE
 
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
@@ -136,6 +136,11 @@ early: $(BUILD_DIR)/place/place.odb
 
 equivalence: $(BUILD_DIR)/place/place.odb
 	$(call EQUIVALENCE,$(BUILD_DIR)/place/place.v,$(BUILD_DIR)/equivalence)
+
+# the synthesized netlist against the RTL of an earlier revision, for a change that must keep the function
+REFERENCE ?= release-1.0
+equivalence-reference: $(SYNTH_NETLIST)
+	$(call EQUIVALENCE,$(SYNTH_NETLIST),$(BUILD_DIR)/equivalence-$(REFERENCE),$(REFERENCE))
 
 CHECK_DEF ?= $(BUILD_DIR)/place/place.def
 check-floorplan: $(BUILD_DIR)/place/place.odb

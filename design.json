@@ -3,6 +3,7 @@
   "files": [
     "rtl/fp_pkg.sv",
     "rtl/cg_cell.sv",
+    "rtl/unit_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/sync_handshake.sv",
     "rtl/fp_add.sv",

@@ -300,7 +300,8 @@ These fine gates hang from one coarse gate for each unit (``u_cg_unit``, and
 ``u_cg_read_side`` in the window buffer): the evaluator, each lane, the
 solver, the sequencer, the read side of the window buffer, the result stream
 and the core side of the configuration registers.
-The enable of a coarse gate is a flop, ``unit_on``, with nothing between its
+Every coarse gate is an instance of ``unit_gate``, which holds the gate and
+its enable. The enable is a flop, ``unit_on``, with nothing between its
 output and the gate. It is loaded in every cycle with the OR of the unit's
 own activity and a flop of the sending unit that is high in the cycle before
 the pulse that starts the unit's work, so it is high in every cycle in which

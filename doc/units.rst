@@ -62,9 +62,10 @@ models are in ``tests/models``.
 Unit clocks
 -----------
 
-Each unit below runs from its own coarse clock gate, ``u_cg_unit``, whose
-output ``unit_clk`` drives the unit's fine gates, its SRAM wrappers and its
-other flops. The gate's enable is the flop ``unit_on`` on ``clk``. It is set
+Each unit below runs from its own coarse clock gate, ``u_cg_unit`` (an
+instance of ``unit_gate``), whose output ``unit_clk`` drives the unit's fine
+gates, its SRAM wrappers and its other flops. The gate's enable is the flop
+``unit_on`` on ``clk`` inside ``unit_gate``, loaded from the port ``wake``. It is set
 by reset and otherwise holds the wake terms of the previous cycle, so it is
 high in every cycle in which a fine gate, an SRAM enable or a flop of the unit
 can change. A unit that starts on a pulse from another unit wakes on a flop of
@@ -88,7 +89,8 @@ below), so no step of a fit takes longer.
   cfg_regs        ``req_seen``, a state other than IDLE                 see below
   ==============  ===================================================  ==========================
 
-The window buffer's gate is ``u_cg_read_side`` with the enable ``read_on``.
+The window buffer's gate is ``u_cg_read_side``, also an instance of
+``unit_gate``.
 It clocks only the pixel read. The input side follows the stream port in
 every cycle and keeps ``clk``: the pin stage, framing, window sums, slot
 registers, bank pointers and the two bank gates. In cfg_regs the gate clocks

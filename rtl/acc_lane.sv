@@ -155,19 +155,17 @@ module acc_lane #(
   assign take = vec_valid & entry.exists;
 
   // lane clock, open from the cycle before a vector or a read until the pipeline is empty
-  logic unit_on;
   logic unit_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      unit_on <= 1'b1;
-    else
-      unit_on <= vec_soon | vec_valid | solve_start | rd_active | rd_en | op_valid | mul_valid_1 | mul_valid_2
-                 | mul_valid_3 | add_valid_1 | add_valid_2 | add_valid_3 | hold_1_load | hold_2_load | read_issue
-                 | read_pending | busy;
-  end
-
-  cg_cell u_cg_unit (.clk(clk), .en(unit_on), .test_en(scan_en), .gclk(unit_clk));
+  unit_gate u_cg_unit (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .wake    (vec_soon | vec_valid | solve_start | rd_active | rd_en | op_valid | mul_valid_1 | mul_valid_2
+               | mul_valid_3 | add_valid_1 | add_valid_2 | add_valid_3 | hold_1_load | hold_2_load | read_issue
+               | read_pending | busy),
+    .test_en (scan_en),
+    .gclk    (unit_clk)
+  );
 
   // the register file is read only when the sum will not come from the hold registers
   logic near_next;

@@ -227,19 +227,12 @@ module cfg_regs (
   end
 
   // handshake clock, open from the cycle after the request is seen until the state is idle again
-  logic unit_on;
   logic unit_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      unit_on <= 1'b1;
-    else
-      unit_on <= req_seen || state_q != IDLE;
-  end
-
-  cg_cell u_cg_unit (
+  unit_gate u_cg_unit (
     .clk     (clk),
-    .en      (unit_on),
+    .rst_n   (rst_n),
+    .wake    (req_seen || state_q != IDLE),
     .test_en (scan_en),
     .gclk    (unit_clk)
   );

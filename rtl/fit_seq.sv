@@ -258,17 +258,15 @@ module fit_seq (
   assign pass_seen_next = ~pass_begin & (pass_done | pass_seen);
 
   // sequencer clock, open while a fit runs or a window is held
-  logic unit_on;
   logic unit_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      unit_on <= 1'b1;
-    else
-      unit_on <= ~next[S_IDLE] | win_held;
-  end
-
-  cg_cell u_cg_unit (.clk(clk), .en(unit_on), .test_en(scan_en), .gclk(unit_clk));
+  unit_gate u_cg_unit (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .wake    (~next[S_IDLE] | win_held),
+    .test_en (scan_en),
+    .gclk    (unit_clk)
+  );
 
   // the idle flag follows the hold bit also while the sequencer's clock is stopped
   always_ff @(posedge clk) begin

@@ -47,19 +47,12 @@ module psf_eval #(
   logic       control_gclk;
 
   // evaluator clock, open for a pass and while the engine is held, when the table may be accessed
-  logic unit_on;
   logic unit_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      unit_on <= 1'b1;
-    else
-      unit_on <= pass_soon || pass_start || start || running || engine_idle || tbl_en;
-  end
-
-  cg_cell u_cg_unit (
+  unit_gate u_cg_unit (
     .clk     (clk),
-    .en      (unit_on),
+    .rst_n   (rst_n),
+    .wake    (pass_soon || pass_start || start || running || engine_idle || tbl_en),
     .test_en (scan_en),
     .gclk    (unit_clk)
   );

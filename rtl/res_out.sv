@@ -23,23 +23,16 @@ module res_out (
 );
 
   // result clock, open from the cycle before a record is offered until the last beat has left
-  logic unit_on;
   logic unit_clk;
   logic notice_q;
   logic have_q;
   logic out_valid_q;
   logic skid_valid_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      unit_on <= 1'b1;
-    else
-      unit_on <= result_soon | res_valid | notice_q | have_q | out_valid_q | skid_valid_q;
-  end
-
-  cg_cell u_cg_unit (
+  unit_gate u_cg_unit (
     .clk     (clk),
-    .en      (unit_on),
+    .rst_n   (rst_n),
+    .wake    (result_soon | res_valid | notice_q | have_q | out_valid_q | skid_valid_q),
     .test_en (scan_en),
     .gclk    (unit_clk)
   );

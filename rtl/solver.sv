@@ -75,17 +75,15 @@ module solver #(
 
   // solver clock, open from the cycle before start until the pipelines, the lane read-out and the divider
   // are empty. The read-out can outlive a fit that fails at its first pivot.
-  logic unit_on;
   logic unit_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      unit_on <= 1'b1;
-    else
-      unit_on <= solve_soon || start || running || slot_q != '0 || arith_q != '0 || divider_busy || readout_busy;
-  end
-
-  cg_cell u_cg_unit (.clk(clk), .en(unit_on), .test_en(scan_en), .gclk(unit_clk));
+  unit_gate u_cg_unit (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .wake    (solve_soon || start || running || slot_q != '0 || arith_q != '0 || divider_busy || readout_busy),
+    .test_en (scan_en),
+    .gclk    (unit_clk)
+  );
 
   assign n_start = 4'd1 + 4'(m) + 4'(m) + 4'(m);
   assign n_now = start ? n_start : n;

@@ -395,19 +395,12 @@ module win_buf (
   logic [63:0]      out_word;
 
   // read side clock, open while the evaluator runs a pass and for the answer of its last read
-  logic read_on;
   logic read_side_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      read_on <= 1'b1;
-    else
-      read_on <= pix_rd_soon | pix_rd_en;
-  end
-
-  cg_cell u_cg_read_side (
+  unit_gate u_cg_read_side (
     .clk     (clk),
-    .en      (read_on),
+    .rst_n   (rst_n),
+    .wake    (pix_rd_soon | pix_rd_en),
     .test_en (scan_en),
     .gclk    (read_side_clk)
   );

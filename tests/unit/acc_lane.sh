@@ -17,7 +17,7 @@ fi
 
 sources=(
   "$root/rtl/fp_pkg.sv"
-  "$root/rtl/cg_cell.sv"
+  "$root/rtl/cg_cell.sv" "$root/rtl/unit_gate.sv"
   "$root/tests/models/ICGx1_ASAP7_75t_L.sv"
   "$root/tests/models/fakeregfile_32x46.sv"
   "$root/rtl/rf_32x46.sv"

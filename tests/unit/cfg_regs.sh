@@ -13,7 +13,7 @@ fi
 python3 "$root/tests/unit/cfg_regs_gen.py" "$out" --seed "${SEED:-1}" "${corrupt[@]}"
 
 verilator --binary --timing -j 4 -Wno-fatal --top-module cfg_regs_tb --Mdir "$out/obj" -o sim \
-  "$root/tests/unit/cfg_regs_tb.sv" "$root/rtl/cfg_regs.sv" "$root/rtl/sync_handshake.sv" "$root/rtl/cg_cell.sv" \
+  "$root/tests/unit/cfg_regs_tb.sv" "$root/rtl/cfg_regs.sv" "$root/rtl/sync_handshake.sv" "$root/rtl/cg_cell.sv" "$root/rtl/unit_gate.sv" \
   "$root/tests/models/ICGx1_ASAP7_75t_L.sv" > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "FAIL cfg_regs: build"; exit 1; }
 

@@ -22,7 +22,7 @@ fi
 
 sources=(
   "$root/rtl/fp_pkg.sv"
-  "$root/rtl/cg_cell.sv"
+  "$root/rtl/cg_cell.sv" "$root/rtl/unit_gate.sv"
   "$root/tests/models/ICGx1_ASAP7_75t_L.sv"
   "$root/tests/models/fakeram_256x64.sv"
   "$root/rtl/sram_256x64.sv"

@@ -20,7 +20,7 @@ if [ ${#units[@]} -eq 0 ]; then
   units+=(mutants)
 fi
 
-common=("$root/rtl/fp_pkg.sv" "$root/rtl/cg_cell.sv" "$root/tests/models/ICGx1_ASAP7_75t_L.sv")
+common=("$root/rtl/fp_pkg.sv" "$root/rtl/cg_cell.sv" "$root/rtl/unit_gate.sv" "$root/tests/models/ICGx1_ASAP7_75t_L.sv")
 failures=0
 
 fail() {

@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 sources=(
   "$root/rtl/fp_pkg.sv"
-  "$root/rtl/cg_cell.sv"
+  "$root/rtl/cg_cell.sv" "$root/rtl/unit_gate.sv"
   "$root/tests/models/ICGx1_ASAP7_75t_L.sv"
   "$root/rtl/fp_mul.sv"
   "$root/rtl/fp_add.sv"

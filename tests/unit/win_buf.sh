@@ -13,7 +13,7 @@ fi
 python3 "$root/tests/unit/win_buf_gen.py" "$out" --seed "${SEED:-1}" "${corrupt[@]}"
 
 verilator --binary --timing -j 4 -Wno-fatal --top-module win_buf_tb --Mdir "$out/obj" -o sim \
-  "$root/tests/unit/win_buf_tb.sv" "$root/rtl/win_buf.sv" "$root/rtl/sram_256x64.sv" "$root/rtl/cg_cell.sv" \
+  "$root/tests/unit/win_buf_tb.sv" "$root/rtl/win_buf.sv" "$root/rtl/sram_256x64.sv" "$root/rtl/cg_cell.sv" "$root/rtl/unit_gate.sv" \
   "$root/tests/models/fakeram_256x64.sv" "$root/tests/models/ICGx1_ASAP7_75t_L.sv" > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "FAIL win_buf: build"; exit 1; }
 
