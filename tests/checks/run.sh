@@ -47,6 +47,14 @@ GATE_OUT=$out/gate_eval_wake_late expect_failure gate_eval_wake_late \
   "^FAIL gate monitor: BENCH FAIL gate monitor at .*u_psf_eval.* asserted while its clock is stopped" \
   tests/checks/gate_monitor.sh tests/checks/gate_eval_wake_late.patch
 
+# SRAM activity with the lane's near-forward select renamed, which leaves the monitor's connection undriven,
+# then a register file counted on one clock pin
+SRAM_OUT=$out/sram_lane_renamed expect_failure sram_lane_renamed \
+  "^FAIL sram activity: .*u_lane: [0-9]+ adds or writes of the register file .* other than one source" \
+  tests/checks/sram_activity.sh tests/checks/sram_lane_renamed.patch
+expect_failure sram_counts_one_clock "^FAIL sram power: fakeregfile_32x46 has no clock pin clk" \
+  python3 scripts/sram_power.py tests/checks/sram_counts_one_clock.tsv
+
 # power: parasitics that are not there, then the quarter-load run at the full rate
 expect_failure power_missing_spef "SPEF is missing" \
   python3 scripts/power_ratio.py "${1:-build/fennel_lfe/synth/synth.v}" \
