@@ -1,31 +1,16 @@
 #!/bin/bash
-# tools/equivalence.sh NETLIST WORK_DIR [REVISION]: proves a netlist equal to the RTL of design.json, or to
-# the RTL of an earlier revision of the project when one is named
+# tools/equivalence.sh NETLIST WORK_DIR [REVISION]: proves a netlist equal to the RTL of design.json. With a
+# revision, the RTL of that revision is synthesized again, proved equal to its own netlist, and that netlist
+# is proved equal to NETLIST.
 set -euo pipefail
 
-netlist=$1
+netlist=$(realpath "$1")
 work=$(mkdir -p "$2" && realpath "$2")
 revision=${3:-}
-stages=$(realpath "$BUILD_DIR/synth/stages")
+root=$(pwd)
 
-rm -rf "$work/in"
+rm -rf "$work/in" "$work/reference"
 mkdir -p "$work/in"
-
-# reference sources
-source_root=.
-if [ -n "$revision" ]; then
-    source_root="$work/in/reference"
-    mkdir -p "$source_root"
-    git archive "$revision" design.json rtl | tar -x -C "$source_root"
-fi
-mapfile -t sources < <(cd "$source_root" && python3 -c 'import json, os; print("\n".join(os.path.realpath(name) for name in json.load(open("design.json"))["files"]))')
-if [ ${#sources[@]} -eq 0 ]; then
-    echo "equivalence: design.json lists no files" >&2
-    exit 1
-fi
-
-cp "$netlist" "$work/in/net.v"
-cp -r "$stages" "$work/in/stages"
 
 libraries=()
 for library in $SLOW_LIBS $MACRO_LIBS; do
@@ -40,37 +25,85 @@ lib_words=()
 for library in "${libraries[@]}"; do
     lib_words+=(--lib "$library")
 done
+liberty_list=$(printf "'in/%s', " "${libraries[@]##*/}" | sed 's/, $//')
 
-# reference
-gatesyn ref --top "$DESIGN" "${lib_words[@]}" --findings "$work/in/findings.txt" \
-    -o "$work/in/ref.v" "${sources[@]}" 2> "$work/ref.log"
-
-# job
-{
-    echo "input_paths:"
-    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-    echo "  - ['in/net.v', 'in/ref.v.boxes']"
+# A job runs in its own folder with its inputs one folder below, as the checker asks.
+job_common() {
     echo "verilog_design1_top: $DESIGN"
     echo "verilog_design2_top: $DESIGN"
-    echo "liberty_files: [$(printf "'in/%s', " "${libraries[@]##*/}" | sed 's/, $//')]"
-    echo "mode: replace"
-    # an x of the reference may take any value only where the findings show that the text leaves one open
-    if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/findings.txt"; then
-        echo "golden_x: dont_care"
-    else
-        echo "golden_x: free"
-    fi
-    echo "coarse_cells: true"
+    echo "liberty_files: [$liberty_list]"
     echo "clock: [clk, ring_clk]"
     echo "control_rule: off"
     echo "constants: {scan_en: 0}"
     echo "ignored_cells: ['$TAP_CELL']"
-    echo "hints: [in/stages]"
     echo "threads: $THREADS"
     echo "budget_wall_s: ${EQUIVALENCE_BUDGET:-1800}"
     echo "report_json: report.json"
     echo "log_file: eqcheck.log"
-} > "$work/job.yaml"
+}
 
-cd "$work"
-eqcheck --config job.yaml
+# netlist against the RTL of SOURCE_ROOT, with the stages of its synthesis as hints
+prove_rtl() {
+    local job=$1 source_root=$2 candidate=$3 stages=$4
+    mkdir -p "$job/in"
+    cp "${libraries[@]}" "$job/in/"
+    cp "$candidate" "$job/in/net.v"
+    cp -r "$stages" "$job/in/stages"
+    mapfile -t sources < <(cd "$source_root" && python3 -c 'import json, os; print("\n".join(os.path.realpath(name) for name in json.load(open("design.json"))["files"]))')
+    if [ ${#sources[@]} -eq 0 ]; then
+        echo "equivalence: design.json lists no files" >&2
+        return 1
+    fi
+    gatesyn ref --top "$DESIGN" "${lib_words[@]}" --findings "$job/in/findings.txt" \
+        -o "$job/in/ref.v" "${sources[@]}" 2> "$job/ref.log"
+    {
+        echo "input_paths:"
+        echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+        echo "  - ['in/net.v', 'in/ref.v.boxes']"
+        echo "mode: replace"
+        # an x of the reference may take any value only where the findings show that the text leaves one open
+        if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$job/in/findings.txt"; then
+            echo "golden_x: dont_care"
+        else
+            echo "golden_x: free"
+        fi
+        echo "coarse_cells: true"
+        echo "hints: [in/stages]"
+        job_common
+    } > "$job/job.yaml"
+    (cd "$job" && eqcheck --config job.yaml)
+}
+
+# one netlist against another, registers free
+prove_netlists() {
+    local job=$1 golden=$2 candidate=$3
+    mkdir -p "$job/in"
+    cp "${libraries[@]}" "$job/in/"
+    cp "$golden" "$job/in/golden.v"
+    cp "$candidate" "$job/in/net.v"
+    {
+        echo "input_paths: [in/golden.v, in/net.v]"
+        echo "mode: settled"
+        job_common
+    } > "$job/job.yaml"
+    (cd "$job" && eqcheck --config job.yaml)
+}
+
+if [ -z "$revision" ]; then
+    rm -rf "$work/rtl"
+    prove_rtl "$work/rtl" "$root" "$netlist" "$(realpath "$BUILD_DIR/synth/stages")"
+    exit 0
+fi
+
+# earlier revision: its RTL, synthesized by the same script, then its netlist against this one
+mkdir -p "$work/reference/source" "$work/reference/synth"
+git archive "$revision" design.json rtl constraints | tar -x -C "$work/reference/source"
+(
+    cd "$work/reference/source"
+    mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+    gatesyn --run-record "$work/reference/synth/run.json" "$root/tools/synth.tcl" "$work/reference/synth" \
+        constraints/func.sdc "${files[@]}" 2> "$work/reference/synth/synth.log"
+)
+test -s "$work/reference/synth/synth.v"
+prove_rtl "$work/reference/rtl" "$work/reference/source" "$work/reference/synth/synth.v" "$work/reference/synth/stages"
+prove_netlists "$work/reference/netlists" "$work/reference/synth/synth.v" "$netlist"
