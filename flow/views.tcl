@@ -70,6 +70,9 @@ close $channel
 # A port is marked where one of its paths starts or ends at an SRAM, whose Liberty is typical only, and a
 # clock port where the clock reaches one. The group of the worst setup path tells where a max-delay exception
 # bounds the port.
+# The figures are taken without common-path credit. The outside register that the reference register stands
+# for shares no buffer of the block's tree with the launching register, so the top gives no such credit.
+sta::set_crpr_enabled 0
 set macros {}
 foreach master $::env(MACROS) {
     lappend macros {*}[lmap cell [get_cells -hierarchical -filter "ref_name == $master"] { get_full_name $cell }]

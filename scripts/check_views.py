@@ -332,7 +332,7 @@ def main():
     parser.add_argument("--driver-lib", help="Liberty of the port drivers (default: the kit's RVT buffers)")
     parser.add_argument("--optimism", type=float, default=5.0,
                         help="most slack, in ps, that the top may show over the block's figure")
-    parser.add_argument("--pessimism", type=float, default=30.0,
+    parser.add_argument("--pessimism", type=float, default=5.0,
                         help="most slack, in ps, that the top may show under the block's figure")
     parser.add_argument("--out", help="folder for the top and its log (default: VIEWS/check/CORNER)")
     parser.add_argument("--threads", type=int, default=4)
