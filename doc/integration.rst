@@ -241,10 +241,18 @@ resets' max-delay exceptions ignore clock latency, and source latency stays
 in those paths as the block's own constraints have it. Each exception keeps
 the reason that the block's constraints give for it.
 
-Against the block's own figures, a plain timer with the shipped SDC, netlist
-and SPEF gives the inputs the same slack within 6 ps. The outputs get 5 to
-21 ps less, because a port clock shares no part of the tree with the
-launching register and so earns no common-path credit.
+The block's own port figures are taken without common-path credit, because
+the outside register that a port clock stands for shares no buffer of the
+block's tree with the launching register. A plain timer with the shipped SDC,
+netlist and SPEF then gives every port the block's slack within 3.2 ps.
+
+The sign-off reads the outputs better than these figures by 46 ps at SS for
+``clk`` (s_axis_tready +455.3 ps against +409.3 ps in run r010), 31 ps at TT
+and 23 ps at FF, and by 8 to 20 ps for ``ring_clk``. Its timer captures an
+output budgeted against a register pin at that pin's late arrival for setup
+and its early arrival for hold, where a capture clock is early for setup and
+late for hold. A top-level timer with the shipped latencies makes the second
+reading, so the views follow it. The inputs agree within 1.5 ps.
 
 ``make views`` fails where a shipped SDC sources a file, uses a Tcl variable
 or command that is not SDC, leaves a port without a delay, clock or case
@@ -273,8 +281,8 @@ SDC and sets these budgets itself.
 The check fails when a view or the block's figures are missing, when the LEF
 and Liberty pins differ, when the shipped SDC's budget differs from the table,
 when a port that the block times has no check in the top, on negative slack,
-and when a port's slack in the top is more than 5 ps above or 30 ps below the
-block's own figure. ``make views`` runs it at all three corners.
+and when a port's slack in the top differs from the block's own figure by more
+than 5 ps either way. ``make views`` runs it at all three corners.
 
 Caveats
 ~~~~~~~
