@@ -76,6 +76,16 @@ proc driver_of {net} {
     return ""
 }
 
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # clock port of a clock net, through buffers, inverters and clock gates
 proc clock_source_port {net} {
     for {set depth 0} {$depth < 64} {incr depth} {

@@ -135,11 +135,20 @@ proc nearest_order {insts x y} {
 set link_buffers 0
 set leaf_groups 0
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    # A buffer that the placement's repair put on a flop output can also drive logic. The tail stops ahead of
+    # it, so that only the port's own path is rewired.
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set driver [driver_of $port_net]
+    set shared 0
     while {[regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-        set tail [[$driver getInst] findITerm A]
-        set driver [driver_of [$tail getNet]]
+        set input [[$driver getInst] findITerm A]
+        if {!$shared} {
+            set tail $input
+        }
+        if {[load_count [$input getNet]] > 1} {
+            set shared 1
+        }
+        set driver [driver_of [$input getNet]]
     }
     set flops {}
     set buffers {}
@@ -148,9 +157,15 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
            && [clock_source_port [[$inst findITerm CLK] getNet]] eq "clk"} {
         set flops [linsert $flops 0 $inst]
         set feed [driver_of [[$inst findITerm SI] getNet]]
+        set shared 0
         while {[regexp {^BUF} [[[$feed getInst] getMaster] getName]]
                && ![string match scan_in_buffer_* [[$feed getInst] getName]]} {
-            lappend buffers [$feed getInst]
+            if {[load_count [[[$feed getInst] findITerm Y] getNet]] > 1} {
+                set shared 1
+            }
+            if {!$shared} {
+                lappend buffers [$feed getInst]
+            }
             set feed [driver_of [[[$feed getInst] findITerm A] getNet]]
         }
         set inst [$feed getInst]
