@@ -194,7 +194,11 @@ Parameters ``LANE`` (its number) and ``LANES``.
 In slot s the lane takes entry e = s x LANES + LANE if e < E(n). Its operands
 follow the table of sums in the specification, with ``vec_w`` as W. The
 register file is read for an entry only when its sum is not taken from the
-hold registers.
+hold registers. In a pass of four cycles an entry's sum returns to the adder
+through ``hold_1`` before anything reads it, so the register file is written
+only with the last sum of each entry in the pass, the one that the read-out
+takes. A sum is written whenever the next add of its entry is not waiting in
+the multiplier, or is the first of a new pass.
 
 solver
 ------

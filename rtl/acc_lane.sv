@@ -296,6 +296,18 @@ module acc_lane #(
     use_read <= ~mul_first_2 & ~near_match & ~far_match;
   end
 
+  // A sum that the next add of its entry takes from hold_1 is not written. The last sum of each entry in a
+  // pass has no such add and is written, so the read-out still finds every total. The skip is decided a
+  // cycle ahead, as near_match would be, so that the register file's enable comes from flops.
+  logic write_skip;
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n)
+      write_skip <= 1'b0;
+    else
+      write_skip <= mul_valid_1 & ~mul_first_1 & add_valid_2 & near_forward & (add_addr_2 == mul_addr_1);
+  end
+
   // register file
   logic [45:0] rf_rdata;
   logic [31:0] read_word;
@@ -309,7 +321,7 @@ module acc_lane #(
     .re        (read_issue | rd_en),
     .raddr     (read_issue ? mul_addr_1 : rd_addr),
     .rdata     (rf_rdata),
-    .we        (add_valid_3),
+    .we        (add_valid_3 & ~write_skip),
     .waddr     (add_addr_3),
     .wdata     ({14'd0, sum})
   );

@@ -99,6 +99,7 @@ module tb_sram_forwarding #(
   input logic       first,
   input logic [3:0] size,
   input logic       write,
+  input logic       store,
   input logic [4:0] write_address,
   input logic       read,
   input logic [4:0] read_address,
@@ -174,10 +175,13 @@ module tb_sram_forwarding #(
       pending[add_address] = 1'b0;
     end
 
-    // The lane resets on its own clock, so a write can land before the reset does.
+    // The lane resets on its own clock, so a sum can come before the reset does. Every sum is due, and
+    // only a stored sum is a write of the register file.
     if (rst_n === 1'b1 && (write === 1'b1) != due)
       mismatches++;
-    if (write === 1'b1) begin
+    if (store === 1'b1 && write !== 1'b1)
+      mismatches++;
+    if (store === 1'b1) begin
       if (pending[write_address])
         overwritten++;
       pending[write_address] = 1'b1;
@@ -265,6 +269,7 @@ module tb_sram_monitor;
     .first         (vec_first),
     .size          (vec_n),
     .write         (add_valid_3 & ~test_mode),
+    .store         (u_rf.we & ~test_mode),
     .write_address (add_addr_3),
     .read          ((read_issue | rd_en) & ~test_mode),
     .read_address  (read_issue ? mul_addr_1 : rd_addr),
