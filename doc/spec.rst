@@ -296,6 +296,12 @@ clock gates. The operands of the lanes' and the solver's multipliers and
 adders are forced to zero when no operation is scheduled, because the pixel
 register and the SRAM read data keep changing for other users.
 
+The evaluator's factor stage has a gate of its own below the unit gate. Its
+enable, ``factor_en``, is a flop on the free clock loaded with the pass start
+and the stage register's next state, so the gate is open from the start of a
+pass until the last factor has left the stage pipeline, and shut for the rest
+of the pass.
+
 These fine gates hang from one coarse gate for each unit (``u_cg_unit``, and
 ``u_cg_read_side`` in the window buffer): the evaluator, each lane, the
 solver, the sequencer, the read side of the window buffer, the result stream

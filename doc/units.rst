@@ -75,7 +75,7 @@ below), so no step of a fit takes longer.
   ==============  ===================================================  ==========================
   unit            wake terms of ``unit_on``                            on the free clock
   ==============  ===================================================  ==========================
-  psf_eval        ``pass_soon``, ``pass_start``, ``start``,             ``unit_on``
+  psf_eval        ``pass_soon``, ``pass_start``, ``start``,             ``unit_on``, ``factor_en``
                   ``running``, ``engine_idle``, ``tbl_en``
   acc_lane        ``vec_soon``, ``vec_valid``, ``solve_start``,         ``unit_on``
                   ``rd_active``, ``rd_en``, the lane's valid chain

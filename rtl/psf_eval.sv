@@ -74,6 +74,18 @@ module psf_eval #(
     .gclk    (control_gclk)
   );
 
+  // factor clock, open from start to the last stage of the last factor. Its enable is on the free clock, as
+  // unit_on is, so that a core reset of two cycles reaches the factor flops.
+  logic factor_en;
+  logic factor_busy_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      factor_en <= 1'b1;
+    else
+      factor_en <= pass_start || factor_busy_next;
+  end
+
   always_ff @(posedge control_gclk) begin
     if (!rst_n)
       running <= 1'b0;
@@ -157,8 +169,9 @@ module psf_eval #(
     .clk        (unit_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .control_en (control_en),
+    .factor_en  (factor_en),
     .start      (start),
+    .busy_next  (factor_busy_next),
     .emitters   (emitters),
     .par        (par),
     .table_ce   (table_ce),

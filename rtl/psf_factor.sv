@@ -2,8 +2,9 @@ module psf_factor (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
-  input  logic                  control_en,
+  input  logic                  factor_en,
   input  logic                  start,
+  output logic                  busy_next,
   input  logic [1:0]            emitters,
   input  logic [9:0][31:0]      par,
 
@@ -68,12 +69,12 @@ module psf_factor (
     return 7'(significand >> (8'd150 - u[30:23]));
   endfunction
 
-  // control clock
+  // factor clock, for every flop and fine gate below
   logic control_gclk;
 
   cg_cell u_cg_control (
     .clk     (clk),
-    .en      (control_en),
+    .en      (factor_en),
     .test_en (scan_en),
     .gclk    (control_gclk)
   );
@@ -107,6 +108,8 @@ module psf_factor (
         pending <= pending - 6'd1;
     end
   end
+
+  assign busy_next = start || stage[22:0] != '0 || issue;
 
   // factor indices at issue, g, hx and cx/cy
   logic [6:0] issue_index;
@@ -184,7 +187,7 @@ module psf_factor (
   psf_gated_reg #(
     .WIDTH (64)
   ) u_first_add_operands (
-    .clk     (clk),
+    .clk     (control_gclk),
     .scan_en (scan_en),
     .en      (first_add_load),
     .d       (stage[1] ? {u2f_exact(24'(position(issue_index[6:2]))), f_neg(coordinate)}
@@ -193,7 +196,7 @@ module psf_factor (
   );
 
   fp_add u_first_add (
-    .clk       (clk),
+    .clk       (control_gclk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (first_add_valid),
@@ -210,7 +213,7 @@ module psf_factor (
   psf_gated_reg #(
     .WIDTH (39)
   ) u_node (
-    .clk     (clk),
+    .clk     (control_gclk),
     .scan_en (scan_en),
     .en      (stage[5]),
     .d       ({u, q}),
@@ -226,7 +229,7 @@ module psf_factor (
   psf_gated_reg #(
     .WIDTH (8)
   ) u_address (
-    .clk     (clk),
+    .clk     (control_gclk),
     .scan_en (scan_en),
     .en      (address_load),
     .d       ({q_held, stage[7]}),
@@ -245,7 +248,7 @@ module psf_factor (
   psf_gated_reg #(
     .WIDTH (64)
   ) u_f_held (
-    .clk     (clk),
+    .clk     (control_gclk),
     .scan_en (scan_en),
     .en      (stage[10]),
     .d       ({first_add_y, value_word[31:0]}),
@@ -255,7 +258,7 @@ module psf_factor (
   psf_gated_reg #(
     .WIDTH (32)
   ) u_d_node_1 (
-    .clk     (clk),
+    .clk     (control_gclk),
     .scan_en (scan_en),
     .en      (stage[11]),
     .d       (slope_word[31:0]),
@@ -265,7 +268,7 @@ module psf_factor (
   psf_gated_reg #(
     .WIDTH (32)
   ) u_g_node_2 (
-    .clk     (clk),
+    .clk     (control_gclk),
     .scan_en (scan_en),
     .en      (stage[12]),
     .d       (g_node_1),
@@ -275,7 +278,7 @@ module psf_factor (
   psf_gated_reg #(
     .WIDTH (32)
   ) u_d_node_2 (
-    .clk     (clk),
+    .clk     (control_gclk),
     .scan_en (scan_en),
     .en      (stage[13]),
     .d       (d_node_1),
@@ -285,7 +288,7 @@ module psf_factor (
   psf_gated_reg #(
     .WIDTH (64)
   ) u_first_mul_operands (
-    .clk     (clk),
+    .clk     (control_gclk),
     .scan_en (scan_en),
     .en      (first_mul_load),
     .d       (stage[10] ? {first_add_y, value_word[63:32]} : {f_held, slope_word[63:32]}),
@@ -293,7 +296,7 @@ module psf_factor (
   );
 
   fp_mul u_first_mul (
-    .clk       (clk),
+    .clk       (control_gclk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (first_mul_valid),
@@ -310,7 +313,7 @@ module psf_factor (
   psf_gated_reg #(
     .WIDTH (64)
   ) u_second_add_operands (
-    .clk     (clk),
+    .clk     (control_gclk),
     .scan_en (scan_en),
     .en      (second_add_load),
     .d       (stage[14] ? {g_node_2, first_mul_y} : {d_node_2, first_mul_y}),
@@ -318,7 +321,7 @@ module psf_factor (
   );
 
   fp_add u_second_add (
-    .clk       (clk),
+    .clk       (control_gclk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (second_add_valid),
@@ -339,7 +342,7 @@ module psf_factor (
   psf_gated_reg #(
     .WIDTH (32)
   ) u_second_mul_a (
-    .clk     (clk),
+    .clk     (control_gclk),
     .scan_en (scan_en),
     .en      (stage[18]),
     .d       (intensity),
@@ -349,7 +352,7 @@ module psf_factor (
   psf_gated_reg #(
     .WIDTH (32)
   ) u_second_mul_b (
-    .clk     (clk),
+    .clk     (control_gclk),
     .scan_en (scan_en),
     .en      (second_mul_b_load),
     .d       (stage[18] || !t_positive[13] ? second_add_y : f_neg(second_add_y)),
@@ -357,7 +360,7 @@ module psf_factor (
   );
 
   fp_mul u_second_mul (
-    .clk       (clk),
+    .clk       (control_gclk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (second_mul_valid),
@@ -397,7 +400,7 @@ module psf_factor (
   for (genvar emitter = 0; emitter < 3; emitter++) begin : gen_emitter
     for (genvar index = 0; index < 9; index++) begin : gen_index
       psf_gated_reg u_gx (
-        .clk     (clk),
+        .clk     (control_gclk),
         .scan_en (scan_en),
         .en      (load_gx[emitter][index]),
         .d       (second_add_y),
@@ -405,7 +408,7 @@ module psf_factor (
       );
 
       psf_gated_reg u_hx (
-        .clk     (clk),
+        .clk     (control_gclk),
         .scan_en (scan_en),
         .en      (load_hx[emitter][index]),
         .d       (second_mul_y),
@@ -413,7 +416,7 @@ module psf_factor (
       );
 
       psf_gated_reg u_cx (
-        .clk     (clk),
+        .clk     (control_gclk),
         .scan_en (scan_en),
         .en      (load_cx[emitter][index]),
         .d       (second_mul_y),
@@ -421,7 +424,7 @@ module psf_factor (
       );
 
       psf_gated_reg u_gy (
-        .clk     (clk),
+        .clk     (control_gclk),
         .scan_en (scan_en),
         .en      (load_gy[emitter][index]),
         .d       (second_add_y),
@@ -429,7 +432,7 @@ module psf_factor (
       );
 
       psf_gated_reg u_cy (
-        .clk     (clk),
+        .clk     (control_gclk),
         .scan_en (scan_en),
         .en      (load_cy[emitter][index]),
         .d       (second_mul_y),

@@ -98,6 +98,14 @@ module tb_gate_monitor;
                 | value_capture | slope_capture)
   );
 
+  bind psf_factor tb_clock_check #(.WHAT("register load in")) u_load_check (
+    .gated_clk (control_gclk),
+    .enable    (start | (stage != '0) | (pending != '0) | first_add_load | first_add_valid | first_mul_load
+                | first_mul_valid | second_add_load | second_add_valid | second_mul_b_load | second_mul_valid
+                | address_load | table_ce | (load_gx != '0) | (load_hx != '0) | (load_cx != '0) | (load_gy != '0)
+                | (load_cy != '0))
+  );
+
   bind acc_lane tb_clock_check #(.WHAT("register load in")) u_load_check (
     .gated_clk (unit_clk),
     .enable    (vec_valid | rd_en | op_valid | mul_valid_1 | mul_valid_2 | mul_valid_3 | add_valid_1 | add_valid_2

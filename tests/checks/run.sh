@@ -47,6 +47,11 @@ GATE_OUT=$out/gate_eval_wake_late expect_failure gate_eval_wake_late \
   "^FAIL gate monitor: BENCH FAIL gate monitor at .*u_psf_eval.* asserted while its clock is stopped" \
   tests/checks/gate_monitor.sh tests/checks/gate_eval_wake_late.patch
 
+# the factor gate's enable without the stage register's next state
+GATE_OUT=$out/gate_factor_enable_short expect_failure gate_factor_enable_short \
+  "^FAIL gate monitor: BENCH FAIL gate monitor at .*u_psf_eval.u_factor asserted while its clock is stopped" \
+  tests/checks/gate_monitor.sh tests/checks/gate_factor_enable_short.patch
+
 # SRAM activity with the lane's near-forward select renamed, which leaves the monitor's connection undriven,
 # then a register file counted on one clock pin
 SRAM_OUT=$out/sram_lane_renamed expect_failure sram_lane_renamed \
