@@ -294,7 +294,11 @@ enabled by the valid bit of the stage that feeds it, so every gate and
 isolation enable comes straight from a flop. At least 90% of flops sit behind
 clock gates. The operands of the lanes' and the solver's multipliers and
 adders are forced to zero when no operation is scheduled, because the pixel
-register and the SRAM read data keep changing for other users.
+register and the SRAM read data keep changing for other users. The seven
+arithmetic units of the evaluator's pixel path and its reciprocal and
+logarithm unit take their operands from registers that load only for them and
+hold between loads, so they are left without isolation. Forcing their operands
+to zero between loads would only add toggles.
 
 The evaluator's factor stage has a gate of its own below the unit gate. Its
 enable, ``factor_en``, is a flop on the free clock loaded with the pass start

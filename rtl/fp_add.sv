@@ -1,4 +1,7 @@
-module fp_add (
+module fp_add #(
+  // off only where the operands come from registers that load only for this unit
+  parameter bit ISOLATE = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -14,8 +17,8 @@ module fp_add (
   (* keep *) logic [31:0] a_iso;
   (* keep *) logic [31:0] b_iso;
 
-  assign a_iso = in_valid ? a : 32'd0;
-  assign b_iso = in_valid ? b : 32'd0;
+  assign a_iso = in_valid || !ISOLATE ? a : 32'd0;
+  assign b_iso = in_valid || !ISOLATE ? b : 32'd0;
 
   // valid chain
   logic valid_1;

@@ -368,7 +368,11 @@ module psf_pixel #(
     .q       (s_mul_operands)
   );
 
-  fp_mul u_s_mul (
+  // The fp units here take their operands from registers that load only for them and hold between
+  // loads, so their isolation is off. Forcing zeros would only add toggles.
+  fp_mul #(
+    .ISOLATE (1'b0)
+  ) u_s_mul (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -393,7 +397,9 @@ module psf_pixel #(
     .q       (mu_add_operands)
   );
 
-  fp_add u_mu_add (
+  fp_add #(
+    .ISOLATE (1'b0)
+  ) u_mu_add (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -492,7 +498,9 @@ module psf_pixel #(
     .q       (rt_add_operands)
   );
 
-  fp_add u_rt_add (
+  fp_add #(
+    .ISOLATE (1'b0)
+  ) u_rt_add (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -556,7 +564,9 @@ module psf_pixel #(
     .q       ({dx_operands, dy_operands, a_operands})
   );
 
-  fp_mul u_dx_mul (
+  fp_mul #(
+    .ISOLATE (1'b0)
+  ) u_dx_mul (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -567,7 +577,9 @@ module psf_pixel #(
     .y         (dx_value)
   );
 
-  fp_mul u_dy_mul (
+  fp_mul #(
+    .ISOLATE (1'b0)
+  ) u_dy_mul (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -578,7 +590,9 @@ module psf_pixel #(
     .y         (dy_value)
   );
 
-  fp_mul u_a_mul (
+  fp_mul #(
+    .ISOLATE (1'b0)
+  ) u_a_mul (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -627,7 +641,9 @@ module psf_pixel #(
     .q       (w_mul_b)
   );
 
-  fp_mul u_w_mul (
+  fp_mul #(
+    .ISOLATE (1'b0)
+  ) u_w_mul (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),

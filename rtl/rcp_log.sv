@@ -106,11 +106,7 @@ module rcp_log (
     return value;
   endfunction
 
-  // operand isolation, kept ahead of the logic because synthesis otherwise folds it into the
-  // first registers as a synchronous clear
-  (* keep *) logic [31:0] mu_iso;
-
-  assign mu_iso = in_valid ? mu : 32'd0;
+  // mu comes from a register that loads only for this unit and holds between loads, so it is not isolated
 
   // valid chain
   logic [8:1] valid;
@@ -137,9 +133,9 @@ module rcp_log (
   logic signed [16:0] offset;
 
   // the offset from the interval centre is the low fraction less 2^16
-  assign significand = {1'b1, mu_iso[22:0]};
-  assign unbiased = signed'({1'b0, mu_iso[30:23]}) - 9'sd127;
-  assign offset = signed'({~mu_iso[16], mu_iso[15:0]});
+  assign significand = {1'b1, mu[22:0]};
+  assign unbiased = signed'({1'b0, mu[30:23]}) - 9'sd127;
+  assign offset = signed'({~mu[16], mu[15:0]});
 
   logic [23:0] significand_1;
   logic [16:0] seed_1;
@@ -152,13 +148,13 @@ module rcp_log (
 
   always_ff @(posedge gclk[1]) begin
     significand_1 <= significand;
-    seed_1 <= rcp_seed(mu_iso[22:16]);
-    inverse_1 <= centre_inverse(mu_iso[22:17]);
+    seed_1 <= rcp_seed(mu[22:16]);
+    inverse_1 <= centre_inverse(mu[22:17]);
     offset_1 <= offset;
-    base_1 <= 38'(unbiased) * LN2 + signed'({8'd0, ln_centre(mu_iso[22:17])});
-    exponent_1 <= mu_iso[30:23];
-    power_of_two_1 <= (mu_iso[22:0] == 23'd0);
-    fault_1 <= mu_iso[31] || mu_iso[30:23] == 8'd0 || mu_iso[30:23] == 8'hFF;
+    base_1 <= 38'(unbiased) * LN2 + signed'({8'd0, ln_centre(mu[22:17])});
+    exponent_1 <= mu[30:23];
+    power_of_two_1 <= (mu[22:0] == 23'd0);
+    fault_1 <= mu[31] || mu[30:23] == 8'd0 || mu[30:23] == 8'hFF;
   end
 
   // stage 2: first newton product and z
