@@ -82,7 +82,7 @@ below), so no step of a fit takes longer.
   solver          ``solve_soon``, ``start``, ``running``,               ``unit_on``
                   ``slot_q``, ``arith_q``, the divider's ``busy``
   fit_seq         next state other than IDLE, ``win_held``             ``unit_on``,
-                                                                       ``engine_idle``
+                                                                       ``engine_idle``, ``step_on``
   win_buf         ``pix_rd_soon``, ``pix_rd_en``                        the input side, see below
   res_out         ``result_soon``, ``res_valid``, ``notice_q``,         ``unit_on``, ``notice_q``,
                   ``have_q``, ``out_valid_q``, ``skid_valid_q``         ``feed_q``
@@ -217,6 +217,7 @@ Parameter ``LANES``.
   ``cfg_bg_min[31:0]``,
   ``cfg_tol[31:0]``
   ``busy``                    out
+  ``finishing``               out  high in the cycle before ``done``
   ``done``                    out  pulse: results valid until the next start
   ``par_out[9:0][31:0]``      out  updated and clamped parameters
   ``ll[31:0]``                out  the corner entry (LL of the pass)
@@ -265,6 +266,7 @@ fit_seq
   ``solve_start``,             out  to the solver, with ``m``, ``par_in`` and
   ``solve_ll_only``                 the window's floor, background minimum and
                                     tolerance
+  ``solve_finish``             in   the solver's ``finishing``
   ``solve_done``,              in   from the solver
   ``par_out``, ``ll``,
   ``fail``, ``dropped``,
@@ -286,6 +288,15 @@ fit_seq
 
 A pass is over when ``pass_done`` has been seen and ``lanes_busy`` is low.
 The sequencer releases the bank when it hands the result to res_out.
+
+The state, the counters, the outcome registers and the sequencer's own
+multiplier and adder run on ``step_clk``, a fine gate below the unit clock.
+Its enable ``step_on`` is a flop on ``clk`` loaded from the next state, so the
+gate is shut in the cycles of PASS, FINAL, SOLVE and MEASURE in which the
+state cannot change. It opens once ``pass_done`` has been seen and stays
+open until the lanes are idle. ``solve_done`` comes without notice, so the
+solver's ``finishing``, a cycle earlier, opens the gate for it.
+``pass_seen``, ``solve_soon`` and the residual capture stay on the unit clock.
 
 res_out
 -------

@@ -101,6 +101,7 @@ module fennel_lfe #(
   logic [31:0]      solve_bg_min;
   logic [31:0]      solve_tol;
   logic             solve_busy;
+  logic             solve_finish;
   logic             solve_done;
   logic [9:0][31:0] solve_par;
   logic [31:0]      solve_ll;
@@ -248,6 +249,7 @@ module fennel_lfe #(
     .cfg_bg_min     (solve_bg_min),
     .cfg_tol        (solve_tol),
     .busy           (solve_busy),
+    .finishing      (solve_finish),
     .done           (solve_done),
     .par_out        (solve_par),
     .ll             (solve_ll),
@@ -297,6 +299,7 @@ module fennel_lfe #(
     .solve_floor   (solve_floor),
     .solve_bg_min  (solve_bg_min),
     .solve_tol     (solve_tol),
+    .solve_finish  (solve_finish),
     .solve_done    (solve_done),
     .par_out       (solve_par),
     .ll            (solve_ll),

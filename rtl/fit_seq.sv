@@ -39,6 +39,7 @@ module fit_seq (
   output logic [31:0]      solve_floor,
   output logic [31:0]      solve_bg_min,
   output logic [31:0]      solve_tol,
+  input  logic             solve_finish,
   input  logic             solve_done,
   input  logic [9:0][31:0] par_out,
   input  logic [31:0]      ll,
@@ -252,10 +253,14 @@ module fit_seq (
   end
 
   logic pass_begin;
+  logic solve_begin;
   logic pass_seen_next;
+  logic wake;
 
   assign pass_begin = (next[S_PASS] & ~state[S_PASS]) | (next[S_FINAL] & ~state[S_FINAL]);
+  assign solve_begin = (next[S_SOLVE] & ~state[S_SOLVE]) | (next[S_MEASURE] & ~state[S_MEASURE]);
   assign pass_seen_next = ~pass_begin & (pass_done | pass_seen);
+  assign wake = ~next[S_IDLE] | win_held;
 
   // sequencer clock, open while a fit runs or a window is held
   logic unit_clk;
@@ -263,7 +268,7 @@ module fit_seq (
   unit_gate u_cg_unit (
     .clk     (clk),
     .rst_n   (rst_n),
-    .wake    (~next[S_IDLE] | win_held),
+    .wake    (wake),
     .test_en (scan_en),
     .gclk    (unit_clk)
   );
@@ -276,6 +281,22 @@ module fit_seq (
       engine_idle <= cfg_hold & (next[S_IDLE] | next[S_SETTLE] | next[S_RETURN]);
   end
 
+  // step clock, for the registers that change only on a step of the fit
+  logic step_on;
+  logic step_clk;
+
+  // The gate is shut while a pass or a solve runs. It opens once pass_done has been seen and stays open until
+  // the lanes are idle. The solver gives no notice of done, so its finish, a cycle earlier, opens the gate.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      step_on <= 1'b1;
+    else
+      step_on <= wake & (pass_begin | solve_begin | (pass_seen_next & (next[S_PASS] | next[S_FINAL]))
+                         | solve_finish | ~(next[S_PASS] | next[S_FINAL] | next[S_SOLVE] | next[S_MEASURE]));
+  end
+
+  cg_cell u_cg_step (.clk(unit_clk), .en(step_on), .test_en(scan_en), .gclk(step_clk));
+
   // a fit that ends early, seen in the cycle it ends
   logic ends_failed;
   logic ends_dropped;
@@ -284,8 +305,19 @@ module fit_seq (
                        (state[S_SOLVE] & solve_done & fail);
   assign ends_dropped = state[S_TAKE] & dropped;
 
-  // control
+  // pass_done can come in any cycle of a pass
   always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      pass_seen <= 1'b0;
+      solve_soon <= 1'b0;
+    end else begin
+      pass_seen <= pass_seen_next;
+      solve_soon <= pass_seen_next & (next[S_PASS] | next[S_FINAL]);
+    end
+  end
+
+  // control
+  always_ff @(posedge step_clk) begin
     if (!rst_n) begin
       state <= one(S_IDLE);
       pass_start <= 1'b0;
@@ -295,27 +327,23 @@ module fit_seq (
       add_go <= 1'b0;
       res_valid <= 1'b0;
       win_release <= 1'b0;
-      pass_seen <= 1'b0;
       pass_soon <= 1'b0;
-      solve_soon <= 1'b0;
     end else begin
       state <= next;
       pass_start <= pass_begin;
-      solve_start <= (next[S_SOLVE] & ~state[S_SOLVE]) | (next[S_MEASURE] & ~state[S_MEASURE]);
+      solve_start <= solve_begin;
       solve_ll_only <= next[S_MEASURE];
       mul_go <= (next[S_SCALE] & ~state[S_SCALE]) | (next[S_RATIO] & ~state[S_RATIO]) |
                 (next[S_TRIAL] & ~state[S_TRIAL]);
       add_go <= (next[S_SUBTRACT] & ~state[S_SUBTRACT]) | (next[S_DIFFERENCE] & ~state[S_DIFFERENCE]);
       res_valid <= next[S_OFFER];
       win_release <= next[S_SETTLE] & ~state[S_SETTLE];
-      pass_seen <= pass_seen_next;
       pass_soon <= next[S_CLAMP] | next[S_TAKE] | next[S_PLACE];
-      solve_soon <= pass_seen_next & (next[S_PASS] | next[S_FINAL]);
     end
   end
 
   // counters and outcome
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge step_clk) begin
     if (!rst_n) begin
       m_q <= 2'd1;
       updates_q <= 8'd0;
@@ -369,7 +397,7 @@ module fit_seq (
   logic residual_clk;
   logic calc_clk;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge step_clk) begin
     if (!rst_n) begin
       settings_load <= 1'b0;
       par_load <= 1'b0;
@@ -383,12 +411,12 @@ module fit_seq (
     end
   end
 
-  cg_cell u_cg_settings (.clk(unit_clk), .en(settings_load), .test_en(scan_en), .gclk(settings_clk));
-  cg_cell u_cg_par (.clk(unit_clk), .en(par_load), .test_en(scan_en), .gclk(par_clk));
-  cg_cell u_cg_kept (.clk(unit_clk), .en(kept_load), .test_en(scan_en), .gclk(kept_clk));
-  cg_cell u_cg_status (.clk(unit_clk), .en(status_load), .test_en(scan_en), .gclk(status_clk));
+  cg_cell u_cg_settings (.clk(step_clk), .en(settings_load), .test_en(scan_en), .gclk(settings_clk));
+  cg_cell u_cg_par (.clk(step_clk), .en(par_load), .test_en(scan_en), .gclk(par_clk));
+  cg_cell u_cg_kept (.clk(step_clk), .en(kept_load), .test_en(scan_en), .gclk(kept_clk));
+  cg_cell u_cg_status (.clk(step_clk), .en(status_load), .test_en(scan_en), .gclk(status_clk));
   cg_cell u_cg_residual (.clk(unit_clk), .en(pass_done), .test_en(scan_en), .gclk(residual_clk));
-  cg_cell u_cg_calc (.clk(unit_clk), .en(mul_out_valid | add_out_valid), .test_en(scan_en), .gclk(calc_clk));
+  cg_cell u_cg_calc (.clk(step_clk), .en(mul_out_valid | add_out_valid), .test_en(scan_en), .gclk(calc_clk));
 
   // settings copied at the start of a window
   always_ff @(posedge settings_clk) begin
@@ -476,7 +504,7 @@ module fit_seq (
   end
 
   fp_mul u_mul (
-    .clk       (unit_clk),
+    .clk       (step_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (mul_go),
@@ -487,7 +515,7 @@ module fit_seq (
   );
 
   fp_add u_add (
-    .clk       (unit_clk),
+    .clk       (step_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (add_go),

@@ -16,6 +16,7 @@ module solver #(
   input  logic [31:0]            cfg_tol,
 
   output logic                   busy,
+  output logic                   finishing,
   output logic                   done,
   output logic [9:0][31:0]       par_out,
   output logic [31:0]            ll,
@@ -90,6 +91,7 @@ module solver #(
   assign ll_now = start ? ll_only : ll_mode;
   assign flush = start || fail_q;
   assign finish = running && (((ll_mode || fail_q) && corner_loaded) || done_event);
+  assign finishing = finish;
 
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin

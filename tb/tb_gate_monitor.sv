@@ -138,6 +138,11 @@ module tb_gate_monitor;
                 | status_load)
   );
 
+  bind fit_seq tb_clock_check #(.WHAT("register load on step_clk in")) u_step_check (
+    .gated_clk (step_clk),
+    .enable    ((next != state) | pass_start | solve_start | mul_go | add_go | win_release)
+  );
+
   bind win_buf tb_clock_check #(.WHAT("register load in")) u_load_check (
     .gated_clk (read_side_clk),
     .enable    (pix_rd_en | read_any_q | (read_pend_q != '0))

@@ -52,6 +52,11 @@ GATE_OUT=$out/gate_factor_enable_short expect_failure gate_factor_enable_short \
   "^FAIL gate monitor: BENCH FAIL gate monitor at .*u_psf_eval.u_factor asserted while its clock is stopped" \
   tests/checks/gate_monitor.sh tests/checks/gate_factor_enable_short.patch
 
+# the sequencer's step gate opened a cycle late
+GATE_OUT=$out/gate_step_enable_late expect_failure gate_step_enable_late \
+  "^FAIL gate monitor: BENCH FAIL gate monitor at .*register load on step_clk in .*u_fit_seq asserted while its clock is stopped" \
+  tests/checks/gate_monitor.sh tests/checks/gate_step_enable_late.patch
+
 # SRAM activity with the lane's near-forward select renamed, which leaves the monitor's connection undriven,
 # then a register file counted on one clock pin
 SRAM_OUT=$out/sram_lane_renamed expect_failure sram_lane_renamed \

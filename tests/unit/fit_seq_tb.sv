@@ -44,6 +44,7 @@ module fit_seq_tb;
   logic [31:0]      solve_floor;
   logic [31:0]      solve_bg_min;
   logic [31:0]      solve_tol;
+  logic             solve_finish = 1'b0;
   logic             solve_done = 1'b0;
   logic [9:0][31:0] par_out = '0;
   logic [31:0]      ll = '0;
@@ -97,6 +98,7 @@ module fit_seq_tb;
     .solve_floor   (solve_floor),
     .solve_bg_min  (solve_bg_min),
     .solve_tol     (solve_tol),
+    .solve_finish  (solve_finish),
     .solve_done    (solve_done),
     .par_out       (par_out),
     .ll            (ll),
@@ -206,6 +208,7 @@ module fit_seq_tb;
     if (rst_n) begin
       cycle++;
       pass_done = 1'b0;
+      solve_finish = 1'b0;
       solve_done = 1'b0;
 
       // lanes stay busy for a while after some passes
@@ -245,6 +248,8 @@ module fit_seq_tb;
         if (solve_floor !== window_setting[2] || solve_bg_min !== window_setting[3] || solve_tol !== window_setting[0])
           error("solver settings changed during a solve");
         solve_countdown--;
+        if (solve_countdown == 1)
+          solve_finish = 1'b1;
         if (solve_countdown == 0) begin
           event_t current_event;
           current_event = events[event_next - 1];
@@ -309,6 +314,8 @@ module fit_seq_tb;
           par_open = par;
           m_open = pass_m;
           solve_countdown = $urandom_range(1, 16);
+          if (solve_countdown == 1)
+            solve_finish = 1'b1;
           fail = $urandom;
           dropped = $urandom;
           converged = $urandom;
