@@ -2,8 +2,11 @@
 export SCAN_RING_CHAIN := 7
 
 # clock tree
-export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+# Every gate output is a root of its own, and most of them drive a few fF, so the roots and the trees under the
+# gates take the small buffers. The SRAM clock pins keep a large buffer each.
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE := 30
 export CTS_CLUSTER_DIAMETER := 50
 export HOLD_MARGIN := 10

@@ -77,7 +77,7 @@ dict for {macro entries} $macro_pins {
             set best_distance $distance
         }
     }
-    set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+    set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
     set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
