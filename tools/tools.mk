@@ -15,4 +15,5 @@ SIMULATOR_VERSION = poppy --version
 
 # equivalence
 EQUIVALENCE = tools/equivalence.sh $(1) $(2) $(3)
+LAYOUT_EQUIVALENCE = tools/layout_equivalence.sh $(1) $(2) $(3)
 EQUIVALENCE_VERSION = eqcheck --version
