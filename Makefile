@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place stitch cts route eco final signoff views ci early equivalence equivalence-reference check-floorplan unit bench gate-monitor picture clean FORCE
+.PHONY: synth floorplan place stitch cts route eco final signoff views ci early equivalence equivalence-reference equivalence-layout check-floorplan unit bench gate-monitor picture clean FORCE
 
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
@@ -94,6 +94,9 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png
 	tools/xstate.sh || status=1; \
 	tests/checks/gate_monitor.sh || status=1; \
 	tools/scan_shift.sh $(BUILD_DIR)/final/final.v || status=1; \
+	$(call LAYOUT_EQUIVALENCE,$(BUILD_DIR)/place/place.v,$(BUILD_DIR)/final/final.v,$(BUILD_DIR)/equivalence-layout) \
+	    || status=1; \
+	tests/checks/sram_activity.sh || status=1; \
 	exit $$status
 
 # hand-off views
@@ -136,6 +139,12 @@ early: $(BUILD_DIR)/place/place.odb
 
 equivalence: $(BUILD_DIR)/place/place.odb
 	$(call EQUIVALENCE,$(BUILD_DIR)/place/place.v,$(BUILD_DIR)/equivalence)
+
+# the final netlist against the placed one, which the target above proves equal to the RTL
+LAYOUT_NETLIST ?= $(BUILD_DIR)/final/final.v
+LAYOUT_WORK ?= $(BUILD_DIR)/equivalence-layout
+equivalence-layout: $(BUILD_DIR)/final/final.odb
+	$(call LAYOUT_EQUIVALENCE,$(BUILD_DIR)/place/place.v,$(LAYOUT_NETLIST),$(LAYOUT_WORK))
 
 # the synthesized netlist against the RTL of an earlier revision, for a change that must keep the function
 REFERENCE ?= release-1.0

@@ -88,6 +88,15 @@ for fault in skip tie; do
   fi
 done
 
+# the routed netlist against the placed one, with one repair buffer fed from the wrong flop
+if python3 scripts/buffer_fault.py "$netlist" "$out/buffer_rewired.v" > "$out/buffer_rewired.fault.log"; then
+  expect_failure layout_buffer_rewired "^FAIL layout equivalence: buffer_rewired.v against place.v" \
+    make -s equivalence-layout LAYOUT_NETLIST="$out/buffer_rewired.v" LAYOUT_WORK="$out/layout_buffer_rewired"
+else
+  echo "WRONG layout_buffer_rewired: no faulty netlist"
+  wrong=1
+fi
+
 # floorplan and chains: the routed layout with one scan flop taken off its chain
 python3 - build/fennel_lfe/final/final.def "$out/floorplan_broken_chain.def" <<'PYTHON'
 import re, sys
