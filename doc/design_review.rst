@@ -7,7 +7,8 @@ case that failed on the plan as first written, the change that was made, and
 the bench run or check that covers it. A second set of cases (R2-1 to R2-6)
 came from a later reading of the plan and the requirements. The coarse clock
 gates per unit changed the clock structure after RTL freeze, and their plan was
-reviewed in the same way (CG-1 to CG-5).
+reviewed in the same way (CG-1 to CG-5). The power changes of release 1.1
+were reviewed from a written plan of them in the same way (PW-1 to PW-6).
 
 Bench runs are those of ``tb/fennel_lfe_tb.sv``, selected by ``+test=NAME``.
 
@@ -65,4 +66,23 @@ Bench runs are those of ``tb/fennel_lfe_tb.sv``, selected by ``+test=NAME``.
   CG-5   The gate monitor sees only an enable without    low       The three checks above; the monitor runs on the  ``tests/checks/gate_monitor.sh``
          a clock edge, not a stale flop, a gate held               RTL only, over every bench run                   over every bench run
          open or a layout fault
+  PW-1   The routed netlist with the pixel path's        high      The clock-tree stage's chain reordering rewires  ``make equivalence-layout``
+         isolation off computed a wrong first square               only the port's own path and removes a link      (final against placed netlist,
+         root: the chain reordering had moved a repair             buffer only while nothing else hangs on it       in ``make signoff``), bad input
+         buffer that also fed the divider's logic to                                                                ``layout_buffer_rewired``;
+         another flop                                                                                               sign-off ``gatesim``
+  PW-2   Smaller buffers for the trees under the gates   medium    Kept: the main tree's insertion delay rose,      sign-off ``slack``; ``make
+         change the whole clock tree, so the insertion             and the shipped views carry the new latency      views`` and its check of the
+         delay and the views change                                                                                 views
+  PW-3   After the write skip, the register file's       low       The skip is a flop loaded a cycle ahead from     unit bench ``acc_lane``; SRAM
+         write enable came from an address compare,                the stage before                                 activity count (same stores a
+         not from a flop                                                                                            window)
+  PW-4   The sequencer's step gate was enabled by an     low       The solver's ``finishing``, a cycle ahead of     unit bench ``fit_seq`` (fails
+         OR of ``step_on`` and the solver's ``done``               ``done``, loads ``step_on``, the gate's only     without it); gate monitor, bad
+                                                                   enable                                           input ``gate_step_enable_late``
+  PW-5   The write skip's ``~mul_first_2`` term can      low       Kept as a guard; a mutant that drops it is       none can be: a solve and a
+         never act, because a solve lies between                   equivalent                                       read-out lie between passes
+         passes
+  PW-6   A comment on the step gate said it stays shut   low       Comment corrected                                reading
+         while the lanes drain
   =====  ==============================================  ========  ===============================================  ================================
