@@ -113,40 +113,71 @@ for ``ring_in_valid`` to be low for a cycle before it takes the next frame.
 Power
 -----
 
-The figures below are from run r010 at the TT corner (0.7 V, 25 C), on the
-routed netlist with its parasitics, with the activity of the bench's runs:
-the workload for full load, 20 us with no windows for idle, and windows at a
-quarter of the sustained rate for quarter load. The standard-cell figures
-and ratios come from ``scripts/power_ratio.py``, and the total from the
-sign-off's ``power`` check. SRAM figures rest on the SRAMs' typical-only
-Liberty and are estimates.
+The block's power is handed over on one basis: standard cells and SRAMs at
+the TT corner (0.7 V, 25 C), each from its Liberty and the activity of a
+gate-level run of the routed netlist with its parasitics. The bench's runs
+give the activity: the workload for full load, 20 us with no windows for
+idle, and windows at a quarter of the sustained rate for quarter load. The
+figures are from ``scripts/power_ratio.py`` in run r015. The SRAMs have a
+typical Liberty only, so their figures are estimates.
 
-  ==============================  ============  ==========  ==============
+  ==============================  ============  ==========  ==========
   load                            standard      share of    SRAMs
-                                  cells         full load   (estimate)
-  ==============================  ============  ==========  ==============
-  full load (workload)            12.33 mW      100%        13.93 mW
-  quarter load                    3.60 mW       29.20%      4.26 mW
-  idle, clock running             0.65 mW       5.24%       1.03 mW
-  ==============================  ============  ==========  ==============
+                                  cells         full load
+  ==============================  ============  ==========  ==========
+  full load (workload)            10.98 mW      100%        10.97 mW
+  quarter load                    3.25 mW       29.63%      3.52 mW
+  idle, clock running             0.63 mW       5.78%       1.03 mW
+  ==============================  ============  ==========  ==========
 
-The sign-off gives 38.3 mW for the whole block at full load: 12.35 mW in
-standard cells, which agrees with the script within 0.2%, and 25.96 mW in the
-SRAMs. The sign-off and the script take the SRAMs' power from the same
-Liberty but from different activity, so their SRAM figures differ. The
-script's ratios count standard cells only, as the targets do. At idle the
-clock tree above the coarse clock gates takes 0.24 mW and leakage 0.19 mW.
-Each unit's coarse gate is closed at idle, and 66 clk registers stay on the
-free clock (the gate enables, the window buffer's input side, the
-configuration handshake and the reset notice), as ``doc/spec.rst`` lists.
+The sign-off's power check gives 34.0 mW for the block at full load on the
+same workload. Its instance table holds 11.00 mW of standard cells and 11.00
+mW of SRAMs, which agree with the table above within 0.3%. Its total is 12.0
+mW above its instance table, because the sign-off adds to each macro's Liberty
+power the requirements' full-load assumption for the IR budget, 1.5 mW a
+macro. Those 12.0 mW are that assumption and not power that the block draws.
+The sign-off's static IR drop takes the same figures, so the drop is taken
+with each macro at its Liberty power plus 1.5 mW, more than the requirements
+assume. It is 1.49% on VDD and 1.44% on VSS, worst at the register file of
+lane 3, against a limit of 3%. A chip that adds its own grid's drop must share
+the 3% between the levels.
 
-The sign-off's static IR drop takes each instance's power from its power
-check at full load. The SRAMs' power then comes from their typical Liberty:
-1.7 to 1.8 mW for each 256x64 or 128x64 macro and 4.6 to 4.8 mW for each
-register file, all above the 1.5 mW a macro that the requirements assume.
-The drop is 1.71% on VDD and 1.65% on VSS, worst at the register file of
-lane 3, against a limit of 3%. A chip that adds its own grid's drop must
-share the 3% between the levels.
+Each SRAM's Liberty gives 1.345 pJ for each rise and each fall of a clock
+pin, 0.013 pJ for a toggle of any other input, and 128.9 uW of leakage. A
+lane's register file has a read clock and a write clock behind one gate, so
+each cycle in which it is enabled costs 5.38 pJ. The other macros have one
+clock pin and cost 2.69 pJ a cycle. The counts come from the bench's workload
+run on the RTL (``tests/checks/sram_activity.sh``), per window over the
+workload's 14 windows, and the sign-off's figures from its instance table in
+run r015.
+
+  ==========================  ======  ======  ======  ==========  ==========
+  macro                       reads   writes  clock   power       sign-off
+                              a       a       edges   ratio       instance
+                              window  window  a       script      table
+                                              window
+  ==========================  ======  ======  ======  ==========  ==========
+  lane 0 register file        4,944   4,956   5,026   2.476 mW    2.482 mW
+  lane 1 register file        4,944   4,956   5,026   2.476 mW    2.485 mW
+  lane 2 register file        4,829   4,841   5,024   2.475 mW    2.478 mW
+  lane 3 register file        4,825   4,835   5,014   2.471 mW    2.476 mW
+  Gaussian table              638     0       638     0.278 mW    0.280 mW
+  fit state                   451     397     847     0.328 mW    0.330 mW
+  window bank 0               376     11      387     0.220 mW    0.220 mW
+  window bank 1               498     11      508     0.249 mW    0.249 mW
+  ==========================  ======  ======  ======  ==========  ==========
+
+Release 1.0 wrote every sum of the accumulation into its lane's register
+file, 6,648 writes a window in lane 0, and its SRAMs took 13.96 mW in the
+sign-off's instance table. Run r013 gives release 1.0's table. A sum that
+the adder takes back through ``hold_1`` before anything reads it is no
+longer written.
+
+At idle the clock tree above the coarse clock gates takes 0.24 mW and
+leakage 0.16 mW. Each unit's coarse gate is closed at idle, and 68 clk
+registers stay on the free clock (the gate enables, the window buffer's input
+side, the configuration handshake and the reset notice), as ``doc/units.rst``
+lists.
 
 Throughput
 ----------

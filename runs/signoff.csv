@@ -14,16 +14,16 @@ fennel_lfe,bench_window_cycles_three_emitters,20106
 fennel_lfe,bench_window_cycles_two_emitters,12149
 fennel_lfe,bench_workload_end_ns,244976
 fennel_lfe,bench_workload_start_ns,83655
-fennel_lfe,cell_area_um2,14575.5
+fennel_lfe,cell_area_um2,14658.6
 fennel_lfe,core_area_um2,28012.4
 fennel_lfe,die_area_um2,29517.3
 fennel_lfe,excepted_endpoints,306
 fennel_lfe,exceptions,13
-fennel_lfe,hold_slack_ns,0.009531
+fennel_lfe,hold_slack_ns,0.009121
 fennel_lfe,max_delays_ns,1
 fennel_lfe,period_ns,1.111
-fennel_lfe,power_mw,38.3091
-fennel_lfe,setup_slack_ns,0.03738
-fennel_lfe,synth_cells,77974
-fennel_lfe,timed_endpoints,74641
-fennel_lfe,wire_length_um,535267
+fennel_lfe,power_mw,33.9964
+fennel_lfe,setup_slack_ns,0.022696
+fennel_lfe,synth_cells,78371
+fennel_lfe,timed_endpoints,74667
+fennel_lfe,wire_length_um,520009
