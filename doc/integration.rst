@@ -275,11 +275,13 @@ the reason that the block's constraints give for it.
 The block's own port figures are taken without common-path credit, because
 the outside register that a port clock stands for shares no buffer of the
 block's tree with the launching register. A plain timer with the shipped SDC,
-netlist and SPEF then gives every port the block's slack within 3.2 ps.
+netlist and SPEF then gives every port the block's slack within 4.6 ps
+(run r017).
 
-The sign-off reads the outputs better than these figures by 46 ps at SS for
-``clk`` (s_axis_tready +455.3 ps against +409.3 ps in run r010), 31 ps at TT
-and 23 ps at FF, and by 8 to 20 ps for ``ring_clk``. Its timer captures an
+The sign-off reads the outputs better than these figures by 62 ps at SS for
+``clk`` (s_axis_tready +385.1 ps against +323.2 ps in runs r015 and r017),
+41 ps at TT and 32 ps at FF. In release 1.0, whose clock arrived earlier,
+the differences were 46, 31 and 23 ps, and 8 to 20 ps for ``ring_clk``. Its timer captures an
 output budgeted against a register pin at that pin's late arrival for setup
 and its early arrival for hold, where a capture clock is early for setup and
 late for hold. A top-level timer with the shipped latencies makes the second
