@@ -9,9 +9,9 @@ Pin order
 
 The pin order is frozen with the RTL. Signal pins are on M5, 24 nm wide, and
 the positions below are the pin centres from the die's lower left corner in
-the routed layout of run r010. The stream pins follow the stream switch's port
-list from west to east along the north edge (y = 136.476 um), at a pitch of
-1.536 um inside each bus.
+the routed layouts of runs r010 and r015, which place them alike. The stream
+pins follow the stream switch's port list from west to east along the north
+edge (y = 136.476 um), at a pitch of 1.536 um inside each bus.
 
   ========================  ==================  ==================
   north edge                from x (um)         to x (um)
@@ -72,9 +72,8 @@ In operation ``scan_en`` and ``test_mode`` must be tied to 0. In scan shift
 both are 1 and both clocks run at 100 MHz. ``test_mode`` holds every SRAM's
 enables low, so the memories keep their contents through scan tests.
 
-The layout of run r010 has eight scan chains, ``scan_in[c]`` to
-``scan_out[c]``, of 2,305 flops (chains 0 and 1) or 2,304 flops (chains 2 to
-7), 18,434 in all. Each flop inverts, so a chain of odd length returns its
+The layout of run r015 has eight scan chains, ``scan_in[c]`` to
+``scan_out[c]``, of 2,305 flops each, 18,440 in all. Each flop inverts, so a chain of odd length returns its
 input inverted. Chain 7 starts with the 522 flops of the ``ring_clk``
 domain, which reach the core flops through a lockup latch on ``ring_clk``,
 so ``scan_in[7]`` is timed against ``ring_clk`` and the other scan inputs
@@ -82,8 +81,8 @@ against ``clk``. The tester must drive both clocks at 100 MHz with their
 rising edges together, because shift is timed with the two clocks as one
 synchronous pair, with setup and hold. The lockup latch opens on the falling
 edge and holds the bit for about half a period, which gives the path into
-the first core flop +4,858.3 ps of setup and +4,971.6 ps of hold at SS, and
-+4,904.2 ps and +4,984.0 ps at FF (flow, run r010). Every clock gate takes
+the first core flop +4,929.9 ps of setup and +4,902.0 ps of hold at SS, and
++4,950.7 ps and +4,940.6 ps at FF (flow, run r015). Every clock gate takes
 ``scan_en`` on its test enable, so all flops shift. The SRAMs are not in any
 chain, and no chain ends on a synchronizer's first stage.
 
@@ -183,7 +182,8 @@ Throughput
 ----------
 
 One engine's sustained throughput at 900 MHz follows from the bench's
-workload run on the RTL, which the sign-off's bench check repeats (run r010).
+workload run on the RTL, which the sign-off's bench check repeats (runs r010
+and r015, which give the same figures).
 A window's cycles are the mean interval between the first beats of successive
 results, with windows offered back to back and results taken at once, grouped
 by the number of emitters in the later result. Cycles per iteration come from
