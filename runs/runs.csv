@@ -12,4 +12,5 @@ r012,2026-12-23,32888b7,release,37.4,0.0,9.5,0,0,17543
 r013,2026-12-23,b1cad0d,final,37.3,0.0,9.5,0,0,17543
 r014,2026-12-23,d9560a9,final,22.6,0.0,9.1,0,0,17626
 r015,2026-12-23,6e555f5,signoff,22.7,0.0,9.1,0,0,17626
+r016,2026-12-23,dc8842b,release,22.7,0.0,9.1,0,0,17626
 r017,2026-12-23,dc8842b,views,22.7,0.0,9.1,0,0,17626
