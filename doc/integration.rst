@@ -147,24 +147,26 @@ lane's register file has a read clock and a write clock behind one gate, so
 each cycle in which it is enabled costs 5.38 pJ. The other macros have one
 clock pin and cost 2.69 pJ a cycle. The counts come from the bench's workload
 run on the RTL (``tests/checks/sram_activity.sh``), per window over the
-workload's 14 windows, and the sign-off's figures from its instance table in
-run r015.
+workload's 14 windows. The Liberty column is ``scripts/sram_power.py`` on
+those counts at the workload's window rate, and it also counts the input
+toggles that neither timer counts. The sign-off's figures are from its
+instance table in run r015.
 
-  ==========================  ======  ======  ======  ==========  ==========
-  macro                       reads   writes  clock   power       sign-off
-                              a       a       edges   ratio       instance
-                              window  window  a       script      table
+  ==========================  ======  ======  ======  ==========  ==========  ==========
+  macro                       reads   writes  clock   Liberty     power       sign-off
+                              a       a       edges   and RTL     ratio       instance
+                              window  window  a       counts      script      table
                                               window
-  ==========================  ======  ======  ======  ==========  ==========
-  lane 0 register file        4,944   4,956   5,026   2.476 mW    2.482 mW
-  lane 1 register file        4,944   4,956   5,026   2.476 mW    2.485 mW
-  lane 2 register file        4,829   4,841   5,024   2.475 mW    2.478 mW
-  lane 3 register file        4,825   4,835   5,014   2.471 mW    2.476 mW
-  Gaussian table              638     0       638     0.278 mW    0.280 mW
-  fit state                   451     397     847     0.328 mW    0.330 mW
-  window bank 0               376     11      387     0.220 mW    0.220 mW
-  window bank 1               498     11      508     0.249 mW    0.249 mW
-  ==========================  ======  ======  ======  ==========  ==========
+  ==========================  ======  ======  ======  ==========  ==========  ==========
+  lane 0 register file        4,944   4,956   5,026   2.505 mW    2.476 mW    2.482 mW
+  lane 1 register file        4,944   4,956   5,026   2.505 mW    2.476 mW    2.485 mW
+  lane 2 register file        4,829   4,841   5,024   2.504 mW    2.475 mW    2.478 mW
+  lane 3 register file        4,825   4,835   5,014   2.491 mW    2.471 mW    2.476 mW
+  Gaussian table              638     0       638     0.273 mW    0.278 mW    0.280 mW
+  fit state                   451     397     847     0.333 mW    0.328 mW    0.330 mW
+  window bank 0               376     11      387     0.216 mW    0.220 mW    0.220 mW
+  window bank 1               498     11      508     0.244 mW    0.249 mW    0.249 mW
+  ==========================  ======  ======  ======  ==========  ==========  ==========
 
 Release 1.0 wrote every sum of the accumulation into its lane's register
 file, 6,648 writes a window in lane 0, and its SRAMs took 13.96 mW in the

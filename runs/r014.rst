@@ -78,6 +78,22 @@ the placed one and is part of ``make signoff``. On the faulty pair it ended
 INCONCLUSIVE as above, and on its bad input, a repair buffer fed from another
 flop, it fails naming that buffer.
 
+The clock-gate module
+---------------------
+
+Before the power changes, the eight coarse gates became one module,
+``unit_gate`` (12b93ce). ``make equivalence-reference`` synthesized release
+1.0's RTL with the same script, proved that netlist against its own RTL, and
+then proved it against the netlist of the new RTL in the settled mode. It was
+run at f3818f4, whose RTL equals 12b93ce's, and took 1 minute 50 seconds::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode settled, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; ...
+
+and the first stage ended EQUIVALENT in the replace mode. A first form of the
+check, which took release 1.0's RTL reference as the golden design for the
+new netlist directly, ended INCONCLUSIVE after 13 minutes with no relation
+between the registers found, and was replaced by the two stages.
+
 Earlier runs
 ------------
 
