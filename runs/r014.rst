@@ -63,10 +63,10 @@ The RTL passed, the placed netlist passed the same run and was proved equal
 to the RTL, and the stitched netlist passed, while the clock-tree stage's
 netlist failed. The divider's first square root after reset differed. The
 stitched netlist was proved against the clock-tree netlist with their scan
-inputs tied low, and the checker named the buffer that had changed::
-
-    Verdict: INCONCLUSIVE (exit 2): differs-under-names u_solver/u_divsqrt/root[2]$_DFF_P_@1 differs when registers are paired by name
-    diagnosis: suspect: load_slew4045 (BUFx2_ASAP7_75t_L) net net3882, should be the golden's net3882; a change here can mend all
+inputs tied low. The proof ended inconclusive, with the registers of
+``u_solver/u_divsqrt/root`` differing when paired by name, and named the
+buffer ``load_slew4045`` on net ``net3882`` as the one change that mends all
+(``tools/logs/r014_equivalence.txt``).
 
 The placement's repair had put ``load_slew4045`` on the last flop of chain 7,
 where it fed both the scan output and the divider's logic. The chain
@@ -85,11 +85,9 @@ Before the power changes, the eight coarse gates became one module,
 ``unit_gate`` (12b93ce). ``make equivalence-reference`` synthesized release
 1.0's RTL with the same script, proved that netlist against its own RTL, and
 then proved it against the netlist of the new RTL in the settled mode. It was
-run at f3818f4, whose RTL equals 12b93ce's, and took 1 minute 50 seconds::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode settled, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; ...
-
-and the first stage ended EQUIVALENT in the replace mode. A first form of the
+run at f3818f4, whose RTL equals 12b93ce's, took 1 minute 50 seconds, and
+both stages ended equivalent, with a certificate that the checker accepted
+(``tools/logs/r014_equivalence.txt``). A first form of the
 check, which took release 1.0's RTL reference as the golden design for the
 new netlist directly, ended INCONCLUSIVE after 13 minutes with no relation
 between the registers found, and was replaced by the two stages.
