@@ -75,7 +75,7 @@ last one, so the divider's input moved to the new last flop. The walk now
 stops at a net with other loads (6845f7b), and every layout above passed the
 gate-level runs. ``make equivalence-layout`` proves the final netlist against
 the placed one and is part of ``make signoff``. On the faulty pair it ended
-INCONCLUSIVE as above, and on its bad input, a repair buffer fed from another
+inconclusive as above, and on its bad input, a repair buffer fed from another
 flop, it fails naming that buffer.
 
 The clock-gate module
@@ -89,7 +89,7 @@ run at f3818f4, whose RTL equals 12b93ce's, took 1 minute 50 seconds, and
 both stages ended equivalent, with a certificate that the checker accepted
 (``tools/logs/r014_equivalence.txt``). A first form of the
 check, which took release 1.0's RTL reference as the golden design for the
-new netlist directly, ended INCONCLUSIVE after 13 minutes with no relation
+new netlist directly, ended inconclusive after 13 minutes with no relation
 between the registers found, and was replaced by the two stages.
 
 Earlier runs
