@@ -8,40 +8,15 @@ netlist=$(realpath "$2")
 work=$(mkdir -p "$3" && realpath "$3")
 root=$(pwd)
 
-rm -rf "$work/in" "$work/eqcheck.log" "$work/report.json"
-mkdir -p "$work/in"
-python3 "$root/scripts/scan_cut.py" "$golden" "$work/in/golden.v"
-python3 "$root/scripts/scan_cut.py" "$netlist" "$work/in/net.v"
+rm -rf "$work/cut" "$work/job"
+mkdir -p "$work/cut"
+python3 "$root/scripts/scan_cut.py" "$golden" "$work/cut/golden.v"
+python3 "$root/scripts/scan_cut.py" "$netlist" "$work/cut/net.v"
 
-names=()
-for library in $SLOW_LIBS $MACRO_LIBS; do
-    plain="$work/in/$(basename "${library%.gz}")"
-    case "$library" in
-        *.gz) gzip -dc "$library" > "$plain" ;;
-        *) cp "$library" "$plain" ;;
-    esac
-    names+=("'in/$(basename "$plain")'")
-done
-
-# The checker runs in its own folder with its inputs one folder below.
-{
-    echo "input_paths: [in/golden.v, in/net.v]"
-    echo "mode: settled"
-    echo "verilog_design1_top: $DESIGN"
-    echo "verilog_design2_top: $DESIGN"
-    echo "liberty_files: [$(IFS=,; echo "${names[*]}")]"
-    echo "clock: [clk, ring_clk]"
-    echo "control_rule: off"
-    echo "constants: {scan_en: 0}"
-    echo "ignored_cells: ['$TAP_CELL']"
-    echo "threads: $THREADS"
-    echo "budget_wall_s: ${EQUIVALENCE_BUDGET:-1800}"
-    echo "report_json: report.json"
-    echo "log_file: eqcheck.log"
-} > "$work/job.yaml"
-
+source "$root/tools/equivalence_job.sh"
+unpack_libraries "$work/cut"
 status=0
-(cd "$work" && eqcheck --config job.yaml) > "$work/run.log" 2>&1 || status=$?
+prove_netlists "$work/job" "$work/cut/golden.v" "$work/cut/net.v" > "$work/run.log" 2>&1 || status=$?
 grep -m1 "Verdict:" "$work/run.log" || true
 if [ "$status" -ne 0 ]; then
     grep -m3 "diagnosis: suspect" "$work/run.log" || true
