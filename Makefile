@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place stitch cts route eco final signoff views ci early equivalence equivalence-reference equivalence-layout check-floorplan unit bench gate-monitor picture clean FORCE
+.PHONY: synth floorplan place stitch cts route eco final signoff views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-sdc unit bench gate-monitor picture clean FORCE
 
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
@@ -127,11 +127,17 @@ views: $(BUILD_DIR)/final/final.gds
 	        fi; \
 	    done; \
 	done
-	python3 scripts/check_sdc.py $(VIEWS_DIR)/$(DESIGN)_*_*.sdc --netlist $(VIEWS_DIR)/$(DESIGN).v \
-	    --liberty "$(SLOW_LIBS) $(MACRO_LIBS)" --work $(VIEWS_DIR)/work
+	$(MAKE) --no-print-directory check-sdc
 	for corner in $(VIEW_CORNERS); do \
 	    python3 scripts/check_views.py --views $(VIEWS_DIR) --corner $$corner; \
 	done
+
+# the shipped SDC standing alone (CHECK_SDC names other files, for a bad input)
+CHECK_SDC ?= $(VIEWS_DIR)/$(DESIGN)_*_*.sdc
+CHECK_SDC_WORK ?= $(VIEWS_DIR)/work
+check-sdc:
+	python3 scripts/check_sdc.py $(CHECK_SDC) --netlist $(VIEWS_DIR)/$(DESIGN).v \
+	    --liberty "$(SLOW_LIBS) $(MACRO_LIBS)" --work $(CHECK_SDC_WORK)
 
 # checks
 early: $(BUILD_DIR)/place/place.odb

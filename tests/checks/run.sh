@@ -1,6 +1,7 @@
 #!/bin/bash
 # Every own check must fail on its bad input here, and for the reason given with the case.
 # The power case at the full rate needs a netlist that passes the bench.
+# The views cases need `make views` first (tests/checks/views.sh).
 # usage: tests/checks/run.sh [NETLIST]
 set -uo pipefail
 
@@ -10,23 +11,7 @@ mkdir -p "$out"
 cd "$root"
 wrong=0
 
-expect_failure() {
-  local name=$1
-  local reason=$2
-  shift 2
-  "$@" > "$out/$name.log" 2>&1
-  local status=$?
-  grep -E "^(FIGURE|FAIL|PASS)|: " "$out/$name.log" | tail -4 | sed "s/^/  $name: /"
-  if [ "$status" -eq 0 ]; then
-    echo "WRONG $name: the check passed a bad input"
-    wrong=1
-  elif ! grep -qE "$reason" "$out/$name.log"; then
-    echo "WRONG $name: exit $status, but no line matches '$reason'"
-    wrong=1
-  else
-    echo "ok $name: failed with exit $status"
-  fi
-}
+. "$root/tests/checks/expect.sh"
 
 # netlist checks
 expect_failure vt_slvt_heavy "^FAIL slvt share [0-9.]+% above" \
@@ -116,5 +101,8 @@ open(sys.argv[2], "w").write(moved if count else "")
 PYTHON
 expect_failure floorplan_moved_die "^FAIL  placed die" \
   make -s check-floorplan CHECK_DEF="$out/floorplan_moved_die.def"
+
+# hand-off views: the integrator's check and the shipped SDC's check, each on its bad inputs
+tests/checks/views.sh || wrong=1
 
 exit $wrong
