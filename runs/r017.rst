@@ -34,4 +34,4 @@ ps at SS against the block's +323.2 ps, 62 ps better, for the reason given in
 the integration notes. The views follow the block's reading.
 
 The views were not committed. The check's six bad inputs of r011 were not
-run again.
+run again in this run; they were scripted and run in r018.

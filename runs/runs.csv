@@ -14,3 +14,4 @@ r014,2026-12-23,d9560a9,final,22.6,0.0,9.1,0,0,17626
 r015,2026-12-23,6e555f5,signoff,22.7,0.0,9.1,0,0,17626
 r016,2026-12-23,dc8842b,release,22.7,0.0,9.1,0,0,17626
 r017,2026-12-23,dc8842b,views,22.7,0.0,9.1,0,0,17626
+r018,2026-12-23,28e11bb,checks,22.7,0.0,9.1,0,0,17626
