@@ -3,7 +3,9 @@ source /opt/signoff/sdc.tcl
 set_units -time ps -capacitance fF
 
 # clocks
-create_clock -name clk -period 1111 [get_ports clk]
+# The grade sets the core period in ps: 1000 for the 1,000 MHz grade, 1111 for 900 MHz.
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -54,23 +56,25 @@ set_output_delay {*}$ring_edge -min 0 $ring_outputs
 
 # ring and core crossing
 # The only paths between the clocks are the configuration handshake, whose held data is stable for at least
-# two core cycles before the synchronized request is seen. Bound them to 1000 ps, a little under one core
-# period, and drop hold.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# two core cycles before the synchronized request is seen. Bound them to nine tenths of a core period
+# (900 ps at 1,000 MHz, 1000 ps at 900 MHz) and drop hold.
+set crossing_bound [expr {round(0.9 * $core_period)}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # The acknowledge and read data go back the same way and are held until the ring side has copied them.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # resets
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
 # Both resets are asynchronous outside the block and enter only two-flop synchronizers in their own domain.
-# Bound the wire to the first stage and drop hold, because the second stage absorbs a late or early edge.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# Bound the wire to the first stage like the crossings and drop hold, because the second stage absorbs a
+# late or early edge.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # ring reset, as above
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # scan ports

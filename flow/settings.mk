@@ -4,6 +4,12 @@ export SIGNOFF_HOME := /opt/signoff
 export BUILD_DIR := build/$(DESIGN)
 export THREADS := 8
 
+# grade
+# One layout serves both grades. It is built for the 1,000 MHz grade, and the constraints take the core
+# period from that grade's design file.
+export LAYOUT_DESIGN_FILE := design_1000.json
+export CORE_PERIOD_PS := $(shell python3 -c 'import json, sys; print(round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"]))' $(LAYOUT_DESIGN_FILE))
+
 # libraries
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef

@@ -9,6 +9,7 @@ gds = "build/fennel_lfe/final/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
 
 [[mode]]
 name = "shift"
