@@ -23,8 +23,6 @@ LIMITS_PCT = {"idle": 15.0, "quarter": 40.0}
 # The quarter run picks two windows of its case by default. Power asks it for every window, as the workload
 # run covers its whole case, with a watchdog long enough for that.
 RUN_PLUSARGS = {"quarter": ["+windows=0", "+watchdog_us=10000"]}
-CLOCK_PERIODS_PS = {"clk": 1111.0, "ring_clk": 10000.0}
-CLOCK_PERIOD_PS = CLOCK_PERIODS_PS["clk"]
 SCOPE = "dut"
 MIN_ANNOTATED = 0.95
 
@@ -167,12 +165,12 @@ def bench_verdict(status, text, what):
 
 # inputs
 
-def design_files():
-    design = json.load(open(need(os.path.join(ROOT, "design.json"), "design.json")))
+def design_files(design_file):
+    design = json.load(open(need(os.path.join(ROOT, design_file), "design file")))
     rtl = [need(os.path.join(ROOT, path), "RTL file") for path in design["files"]]
     bench = design["bench"]
     if bench["top"] != "fennel_lfe_tb":
-        raise Failure(f"the harness is built for fennel_lfe_tb, design.json names {bench['top']}")
+        raise Failure(f"the harness is built for fennel_lfe_tb, {design_file} names {bench['top']}")
     bench_files = [need(os.path.join(ROOT, path), "bench file") for path in bench["files"]]
     for folder in bench.get("data", []):
         need(os.path.join(ROOT, folder), "bench data")
@@ -271,10 +269,9 @@ def build_gates(out, netlist, bench_files, cells, models, jobs, timeout):
     return program
 
 
-def rtl_run(program, out, test, extra, timeout):
+def rtl_run(program, out, test, extra, period_ns, timeout):
     log = os.path.join(out, "rtl", f"{test}.log")
-    status, text = run([program, f"+test={test}", *extra, *RUN_FLAGS, f"+period_ns={CLOCK_PERIOD_PS / 1000:g}"], log,
-                       timeout)
+    status, text = run([program, f"+test={test}", *extra, *RUN_FLAGS, f"+period_ns={period_ns:g}"], log, timeout)
     bench_verdict(status, text, f"the RTL run {test}")
     found = figures(text)
     start, end = f"{test}_start_ns", f"{test}_end_ns"
@@ -283,11 +280,11 @@ def rtl_run(program, out, test, extra, timeout):
     return found[start], found[end], found
 
 
-def gate_run(program, out, test, extra, window, reference, timeout):
+def gate_run(program, out, test, extra, window, reference, period_ns, timeout):
     start, end = window
     saif = os.path.join(out, "gates", f"{test}.saif")
     log = os.path.join(out, "gates", f"{test}.log")
-    status, text = run([program, f"+test={test}", *extra, *RUN_FLAGS, f"+period_ns={CLOCK_PERIOD_PS / 1000:g}",
+    status, text = run([program, f"+test={test}", *extra, *RUN_FLAGS, f"+period_ns={period_ns:g}",
                         f"+saif={saif}", f"+saif_from_ps={start * 1000}", f"+saif_to_ps={end * 1000}"], log, timeout)
     bench_verdict(status, text, f"the gate-level run {test}")
     found = figures(text)
@@ -518,7 +515,7 @@ def group_rows(text, what, log):
     return rows
 
 
-def power(out, test, netlist, saif, spef, liberty, nets, timeout):
+def power(out, test, netlist, saif, spef, liberty, nets, period_ps, timeout):
     log = os.path.join(out, f"power_{test}.log")
     instances_path = os.path.join(out, f"power_{test}_instances.rpt")
     for stale in (log, instances_path):
@@ -526,7 +523,7 @@ def power(out, test, netlist, saif, spef, liberty, nets, timeout):
             os.remove(stale)
     environment = dict(os.environ, POWER_LIBERTY=" ".join(liberty), POWER_NETLIST=netlist, POWER_TOP="fennel_lfe",
                        POWER_SDC=os.path.join(ROOT, "constraints/func.sdc"), POWER_SPEF=spef or "",
-                       POWER_SAIF=saif, POWER_SCOPE=f"fennel_lfe_tb/{SCOPE}", POWER_INSTANCES=instances_path,
+                       CORE_PERIOD_PS=f"{period_ps:g}", POWER_SAIF=saif, POWER_SCOPE=f"fennel_lfe_tb/{SCOPE}", POWER_INSTANCES=instances_path,
                        POWER_DEFAULT="1" if test == "workload" else "")
     with open(log, "w") as stream:
         try:
@@ -645,6 +642,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--spef")
+    parser.add_argument("--design", default="design.json", help="design file of the grade, for its clock periods")
+    parser.add_argument("--max-energy-nj", type=float,
+                        help="bound on the standard-cell energy over the workload's window")
     parser.add_argument("--out", default=os.path.join(ROOT, "build/power"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=4 * 3600, help="seconds for each build and run")
@@ -671,14 +671,19 @@ def main():
             if not shutil.which(tool):
                 raise Failure(f"{tool} is not installed")
         need(os.path.join(ROOT, "constraints/func.sdc"), "functional constraints")
-        design, rtl, bench_files, models = design_files()
+        design, rtl, bench_files, models = design_files(args.design)
+        periods_ps = {clock["port"]: round(1000 * clock["period_ns"], 3) for clock in design["clocks"]}
+        if set(periods_ps) != {"clk", "ring_clk"}:
+            raise Failure(f"{args.design} gives clocks {', '.join(periods_ps)}, not clk and ring_clk")
+        period_ns = periods_ps["clk"] / 1000
+        print(f"design file {args.design}: clk {periods_ps['clk']:g} ps, ring_clk {periods_ps['ring_clk']:g} ps")
         macros = list(design["macros"])
         liberty = liberty_files(platform, macros)
         os.makedirs(args.out, exist_ok=True)
         netlist_copy = os.path.join(args.out, "netlist.v")
         netlist_digest = snapshot(netlist_path, netlist_copy)
         netlist = check_netlist.read(netlist_copy, "fennel_lfe")
-        clocks = [ClockNetwork(netlist, port, period) for port, period in CLOCK_PERIODS_PS.items()]
+        clocks = [ClockNetwork(netlist, port, period) for port, period in periods_ps.items()]
         cells = write_cell_models(platform, os.path.join(args.out, "cells"))
         timer_netlist = os.path.join(args.out, "timer_netlist.v")
         write_timer_netlist(netlist, netlist_copy, timer_netlist)
@@ -698,7 +703,7 @@ def main():
         program = build_rtl(args.out, rtl, bench_files, models, jobs, args.timeout)
         with concurrent.futures.ThreadPoolExecutor(max_workers=min(jobs, len(RUNS))) as pool:
             windows = dict(zip(RUNS, pool.map(
-                lambda test: rtl_run(program, args.out, test, extra[test], args.timeout), RUNS)))
+                lambda test: rtl_run(program, args.out, test, extra[test], period_ns, args.timeout), RUNS)))
         for test in RUNS:
             print(f"window {test}: {windows[test][0]} to {windows[test][1]} ns")
 
@@ -706,7 +711,7 @@ def main():
         with concurrent.futures.ThreadPoolExecutor(max_workers=min(jobs, len(RUNS))) as pool:
             traces = dict(zip(RUNS, pool.map(
                 lambda test: gate_run(program, args.out, test, extra[test], windows[test][:2], windows[test][2],
-                                      args.timeout), RUNS)))
+                                      period_ns, args.timeout), RUNS)))
 
         activity = {}
         net_count = 0
@@ -725,7 +730,7 @@ def main():
         with concurrent.futures.ThreadPoolExecutor(max_workers=min(jobs, len(RUNS))) as pool:
             results = dict(zip(RUNS, pool.map(
                 lambda test: power(args.out, test, timer_netlist, activity[test], timer_spef, liberty, net_count,
-                                   args.timeout), RUNS)))
+                                   periods_ps["clk"], args.timeout), RUNS)))
         classes, units = breakdown(netlist, clocks, macros, results)
     except (Failure, check_netlist.NetlistError, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
         print(f"power_ratio: {error}")
@@ -760,6 +765,18 @@ def main():
         print("FAIL power ratios: no full-load power")
         return 1
     verdict = 0
+
+    # energy over the workload's window
+    span_ns = windows["workload"][1] - windows["workload"][0]
+    energy_nj = full * span_ns
+    print(f"FIGURE workload_span_ns {span_ns}")
+    print(f"FIGURE workload_energy_nj {energy_nj:.1f}")
+    if args.max_energy_nj is not None:
+        if energy_nj <= args.max_energy_nj:
+            print(f"PASS workload energy {energy_nj:.1f} nJ within {args.max_energy_nj:g} nJ")
+        else:
+            print(f"FAIL workload energy {energy_nj:.1f} nJ above {args.max_energy_nj:g} nJ")
+            verdict = 1
     for test, limit in LIMITS_PCT.items():
         ratio = 100.0 * results[test].standard / full
         print(f"FIGURE {test}_power_ratio_pct {ratio:.2f}")

@@ -3,12 +3,12 @@
 
 import argparse
 import collections
+import json
 import os
 import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-PERIOD_NS = 1.111
 UNITS = {"f": 1e-15, "p": 1e-12, "n": 1e-9, "u": 1e-6, "m": 1e-3, "": 1.0}
 
 
@@ -127,9 +127,15 @@ def main():
     parser.add_argument("--liberty", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lib/NLDM"),
                         help="folder of the macros' Liberty files, CELL.lib")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
+                        help="design file of the grade, whose first clock is the core clock")
     args = parser.parse_args()
 
     try:
+        try:
+            period_ns = float(json.load(open(args.design))["clocks"][0]["period_ns"])
+        except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+            raise Failure(f"no core period in {args.design}: {error}")
         totals, macros = read_counts(args.counts)
         libraries = {}
         for _, cell in macros:
@@ -144,9 +150,9 @@ def main():
             for pin, energy in sorted(macro.toggle.items()):
                 print(f"  {cell:<20}{pin:<10}{'':>8}{'':>8}{energy * 1e12:>8.3f}")
 
-        span_s = totals["cycles"] * PERIOD_NS * 1e-9
-        window_rate = 1.0 / (totals["window_cycles"] * PERIOD_NS * 1e-9)
-        print(f"span {totals['cycles']} cycles at {PERIOD_NS} ns, {totals['windows']} windows; window rate "
+        span_s = totals["cycles"] * period_ns * 1e-9
+        window_rate = 1.0 / (totals["window_cycles"] * period_ns * 1e-9)
+        print(f"span {totals['cycles']} cycles at {period_ns} ns, {totals['windows']} windows; window rate "
               f"{window_rate:.0f}/s ({totals['window_cycles']} cycles a window)")
         print(f"  {'instance':<34}{'clock pJ/w':>11}{'pins pJ/w':>11}{'pJ/access':>10}{'span mW':>9}{'window mW':>10}")
         summed = [0.0, 0.0]

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tests/checks/gate_monitor.sh [RTL_PATCH] [PLUSARGS..]   (default: every run of design.json's bench)
+# usage: tests/checks/gate_monitor.sh [RTL_PATCH] [PLUSARGS..]   (default: every run of the design file's bench)
 # The top-level testbench on the RTL, built by Verilator with the gate monitor. A patch, with paths as in
 # the repository, is applied to a copy of the RTL and never to rtl/.
 set -euo pipefail
@@ -17,10 +17,13 @@ if [ $# -gt 0 ] && [[ "$1" != +* ]]; then
 else
   rtl_sources "gate monitor" "$out" || exit 1
 fi
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+design_file=${DESIGN_FILE:-design.json}
+period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_file") \
+  || { echo "FAIL gate monitor: no core period in $design_file"; exit 1; }
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_file")
 runs=("$*")
 if [ $# -eq 0 ]; then
-  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design_file")
 fi
 test ${#runs[@]} -gt 0 || { echo "FAIL gate monitor: no bench runs"; exit 1; }
 
@@ -52,7 +55,7 @@ for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -c 'A-Za-z0-9=\n' '_')
   log=$out/run_$name.log
   status=0
-  timeout 1800 "$out/obj/bench" "${plusargs[@]}" +period_ns=1.111 +verilator+rand+reset+2 +verilator+seed+1 \
+  timeout 1800 "$out/obj/bench" "${plusargs[@]}" +period_ns=$period_ns +verilator+rand+reset+2 +verilator+seed+1 \
     > "$log" 2>&1 || status=$?
   if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS" "$log" || grep -q "^BENCH FAIL" "$log"; then
     echo "log in $log"

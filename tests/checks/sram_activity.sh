@@ -13,7 +13,10 @@ cd "$root"
 
 source scripts/rtl_sources.sh
 rtl_sources "sram activity" "$out" "$@" || exit 1
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+design_file=${DESIGN_FILE:-design.json}
+period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_file") \
+  || { echo "FAIL sram activity: no core period in $design_file"; exit 1; }
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_file")
 
 # the testbench top gets the monitor in a copy
 for index in "${!bench[@]}"; do
@@ -43,7 +46,7 @@ if ! timeout 1800 verilator --binary -j 4 --timing --timescale 1ns/1ps -Wno-fata
 fi
 
 # The first run finds the workload's span, and the second counts within it.
-plusargs=(+test=workload +period_ns=1.111 +verilator+rand+reset+2 +verilator+seed+1)
+plusargs=(+test=workload +period_ns=$period_ns +verilator+rand+reset+2 +verilator+seed+1)
 bench_run() {
   local log=$1
   shift
@@ -64,12 +67,13 @@ if [ -z "$from" ] || [ -z "$to" ] || [ "$to" -le "$from" ]; then
 fi
 bench_run "$out/workload.log" +sram_from_ns="$from" +sram_to_ns="$to"
 
-python3 - "$out/span.log" "$out/workload.log" "$out/counts.tsv" <<'PYTHON'
+python3 - "$out/span.log" "$out/workload.log" "$out/counts.tsv" "$design_file" "$period_ns" <<'PYTHON'
 import json
 import re
 import sys
 
-first, log, table = sys.argv[1:4]
+first, log, table, design_file = sys.argv[1:5]
+period_ns = float(sys.argv[5])
 CLOCK = re.compile(r"^sram clock (\S+) (\S+) (\S+) serves=(\S+) run (\d+) (\d+) (\d+) (\d+) "
                    r"span (\d+) (\d+) (\d+) (\d+)$")
 TOGGLES = re.compile(r"^sram toggles (\S+) (\S+) (\S+) width=\d+ run (\d+) span (\d+)$")
@@ -97,7 +101,6 @@ mix = re.search(r"^workload mix: (\d+) results with no emitter, (\d+) with one, 
                 text, re.M)
 if not results or not mix:
     fail(f"no result count or workload mix in {log}")
-period_ns = 1.111
 span_ns = int(figures["workload_end_ns"]) - int(figures["workload_start_ns"])
 windows = {"run": int(results.group(1)), "span": sum(int(value) for value in mix.groups())}
 cycles = {"run": int(figures["cycles"]), "span": round(span_ns / period_ns)}
@@ -128,7 +131,7 @@ for line in text.splitlines():
         fail(f"unparsed line: {line}")
 
 # every listed macro is counted, and the counts agree with the models' own
-design = json.load(open("design.json"))
+design = json.load(open(design_file))
 cells = {macro["cell"] for macro in macros.values()}
 for cell in design["macros"]:
     if cell not in cells:
