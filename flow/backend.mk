@@ -7,9 +7,12 @@ export SCAN_RING_CHAIN := 7
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
+export SRAM_GATE_LEAD := 3
 export CTS_CLUSTER_SIZE := 30
 export CTS_CLUSTER_DIAMETER := 50
-export HOLD_MARGIN := 10
+# Hold before routing is repaired to 5 ps over the 8 ps uncertainty. The routed layout's misses are mended
+# on extracted wires in the ECO stage, so a larger margin here only adds hold cells.
+export HOLD_MARGIN := 5
 export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # routing

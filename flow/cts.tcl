@@ -90,6 +90,28 @@ dict for {macro entries} $macro_pins {
     }
     puts "cts: $macro clocked by sram_clock_buffer_$index from [$feed getName]"
     incr index
+
+    # macro gate ahead of the flops
+    # The tree builder balances a macro's own clock gate like a register gate, so the macro clock arrived up to
+    # 70 ps after the flops that drive its inputs, and the 50 ps hold time of its Liberty then took over a
+    # thousand hold cells. Its input paths have several hundred ps of setup slack, so the gate is hung
+    # SRAM_GATE_LEAD buffers higher in the tree. A gate that also clocks flops stays where it is.
+    set gate [driver_of $root]
+    if {$feed ne $root || $gate eq "" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+        continue
+    }
+    set gate_clock [[$gate getInst] findITerm CLK]
+    set source [$gate_clock getNet]
+    for {set level 0} {$level < $::env(SRAM_GATE_LEAD)} {incr level} {
+        set above [driver_of $source]
+        if {$above eq "" || ![regexp {^BUF} [[[$above getInst] getMaster] getName]]} {
+            break
+        }
+        set source [[[$above getInst] findITerm A] getNet]
+    }
+    $gate_clock disconnect
+    $gate_clock connect $source
+    puts "cts: [[$gate getInst] getName] clocked $level buffers higher, from [$source getName]"
 }
 global_connect
 detailed_placement
