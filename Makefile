@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place stitch cts route eco final signoff views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-sdc unit bench gate-monitor picture clean FORCE
+.PHONY: synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-sdc unit bench gate-monitor picture clean FORCE
 
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
@@ -31,7 +31,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-COMMON_INPUTS := flow/settings.mk tools/tools.mk
+COMMON_INPUTS := flow/settings.mk tools/tools.mk $(LAYOUT_DESIGN_FILE)
 
 $(BUILD_DIR)/synth/inputs.sha256: FORCE
 	@test -f design.json || { echo "design.json is missing"; exit 1; }
@@ -80,33 +80,58 @@ runs/layout.png: $(BUILD_DIR)/final/final.odb flow/picture.tcl
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/final/picture.log 2>&1
 
 # sign-off of the final layout
+# One layout serves both grades. Each grade's configuration names its design file, whose first clock sets
+# the period of the bench and of the power runs.
+GRADES := fennel_lfe fennel_lfe_1000
+# standard-cell energy over the workload's window: release 1.1 drew 1,771 nJ, and either grade may take 10% more
+MAX_ENERGY_NJ := 1948
 # SIGNOFF_FLAGS passes --record after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 # Every check runs, and the target fails afterwards if any of them failed.
 signoff: $(BUILD_DIR)/final/final.gds runs/layout.png
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
+	for grade in $(GRADES); do \
+	    signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-$$grade || status=1; \
+	done; \
 	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan/floorplan.def --placed $(BUILD_DIR)/final/final.def || status=1; \
 	python3 scripts/check_gating.py $(BUILD_DIR)/final/final.v || status=1; \
 	python3 scripts/check_vt.py $(BUILD_DIR)/final/final.v || status=1; \
-	python3 scripts/power_ratio.py $(BUILD_DIR)/final/final.v --spef $(BUILD_DIR)/final/final.slow.spef \
-	    --out $(BUILD_DIR)/power --jobs 4 || status=1; \
 	tools/xstate.sh || status=1; \
-	tests/checks/gate_monitor.sh || status=1; \
 	tools/scan_shift.sh $(BUILD_DIR)/final/final.v || status=1; \
 	$(call LAYOUT_EQUIVALENCE,$(BUILD_DIR)/place/place.v,$(BUILD_DIR)/final/final.v,$(BUILD_DIR)/equivalence-layout) \
 	    || status=1; \
-	tests/checks/sram_activity.sh || status=1; \
+	for grade in $(GRADES); do \
+	    design=$$(sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$$grade.toml); \
+	    test -f "$$design" || { echo "FAIL signoff/$$grade.toml names no design file"; status=1; continue; }; \
+	    echo "own checks of $$grade ($$design)"; \
+	    python3 scripts/power_ratio.py $(BUILD_DIR)/final/final.v --spef $(BUILD_DIR)/final/final.slow.spef \
+	        --design $$design --max-energy-nj $(MAX_ENERGY_NJ) --out build/power-$$grade --jobs 4 || status=1; \
+	    DESIGN_FILE=$$design GATE_OUT=build/gate_monitor-$$grade tests/checks/gate_monitor.sh || status=1; \
+	    DESIGN_FILE=$$design SRAM_OUT=build/sram_activity-$$grade tests/checks/sram_activity.sh || status=1; \
+	done; \
 	exit $$status
 
 # hand-off views
-# Each corner's Liberty is written in a session of its own, because with several corners loaded the timing
+# Each grade gets the full set in a folder of its own, from the one layout and the grade's period. Each
+# corner's Liberty is written in a session of its own, because with several corners loaded the timing
 # model takes the slow clock-to-output at every corner. The kit has one set of extraction rules, so the three
 # corners' SPEF files are equal in content.
-VIEWS_DIR := build/views
+VIEWS_ROOT := build/views
+VIEWS_DIR ?= $(VIEWS_ROOT)/$(DESIGN)_1000
 VIEW_CORNERS := slow typical fast
+# outline, pins and macro placement of release 1.1, which every grade keeps
+OUTLINE := flow/outline.tsv
 views: $(BUILD_DIR)/final/final.gds
-	rm -rf $(VIEWS_DIR)
+	rm -rf $(VIEWS_ROOT)
+	for grade in $(GRADES); do \
+	    design=$$(sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$$grade.toml); \
+	    period=$$(python3 -c 'import json, sys; print(round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"]))' "$$design"); \
+	    echo "views of $$grade at $$period ps"; \
+	    $(MAKE) --no-print-directory grade-views VIEWS_DIR=$(VIEWS_ROOT)/$$grade CORE_PERIOD_PS=$$period; \
+	done
+	python3 scripts/check_lef.py --lef $(VIEWS_DIR)/$(DESIGN).lef --def $(BUILD_DIR)/final/final.def --reference $(OUTLINE)
+
+grade-views:
 	mkdir -p $(VIEWS_DIR)/work
 	cp $(BUILD_DIR)/final/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(BUILD_DIR)/final/final.v $(VIEWS_DIR)/$(DESIGN).v
@@ -127,7 +152,7 @@ views: $(BUILD_DIR)/final/final.gds
 	        fi; \
 	    done; \
 	done
-	$(MAKE) --no-print-directory check-sdc
+	$(MAKE) --no-print-directory check-sdc VIEWS_DIR=$(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	    python3 scripts/check_views.py --views $(VIEWS_DIR) --corner $$corner; \
 	done
@@ -141,7 +166,10 @@ check-sdc:
 
 # checks
 early: $(BUILD_DIR)/place/place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD_DIR)/place/place.def
+	for grade in $(GRADES); do \
+	    signoff run signoff/$$grade.toml -j $(THREADS) --early $(BUILD_DIR)/place/place.def \
+	        --out build/signoff-early-$$grade || exit 1; \
+	done
 
 equivalence: $(BUILD_DIR)/place/place.odb
 	$(call EQUIVALENCE,$(BUILD_DIR)/place/place.v,$(BUILD_DIR)/equivalence)
@@ -164,8 +192,10 @@ check-floorplan: $(BUILD_DIR)/place/place.odb
 unit:
 	tests/unit/run.sh
 
+# Coverage and mutants do not depend on the period, so the faster grade runs its bench alone.
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
+	signoff run signoff/$(DESIGN)_1000.toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench-1000
 
 gate-monitor:
 	tests/checks/gate_monitor.sh
@@ -173,7 +203,7 @@ gate-monitor:
 ci: bench gate-monitor place equivalence early check-floorplan
 
 clean:
-	rm -rf $(BUILD_DIR) build/signoff-bench build/signoff-full $(VIEWS_DIR)
+	rm -rf $(BUILD_DIR) build/signoff-* build/power-* build/gate_monitor-* build/sram_activity-* $(VIEWS_ROOT)
 
 FORCE:
 
