@@ -8,7 +8,8 @@ the bench run or check that covers it. A second set of cases (R2-1 to R2-6)
 came from a later reading of the plan and the requirements. The coarse clock
 gates per unit changed the clock structure after RTL freeze, and their plan was
 reviewed in the same way (CG-1 to CG-5). The power changes of release 1.1
-were reviewed from a written plan of them in the same way (PW-1 to PW-6).
+were reviewed from a written plan of them in the same way (PW-1 to PW-6), and
+so was the plan of the 1,000 MHz grade of release 1.2 (SG-1 to SG-5).
 
 Bench runs are those of ``tb/fennel_lfe_tb.sv``, selected by ``+test=NAME``.
 
@@ -85,4 +86,19 @@ Bench runs are those of ``tb/fennel_lfe_tb.sv``, selected by ``+test=NAME``.
          passes
   PW-6   A comment on the step gate said it stays shut   low       Comment corrected                                reading
          while the lanes drain
+  SG-1   One design file for both grades: the bench      high      A design file for each grade (``design.json``,   sign-off ``bench`` and ``power``
+         runs at the first clock's period and the                  ``design_1000.json``), each named by its own     of each configuration in
+         power workload's period is held to the SDC's,             configuration; the SDC takes the period from a   ``make signoff``
+         so one file cannot serve two periods                      mode variable
+  SG-2   No way to release if 1,000 MHz is missed        medium    The 900 MHz grade is released alone, the other   not needed: both grades signed
+                                                                   marked not signed off with its misses in         off in ``make signoff``
+                                                                   ``signoff/pending``
+  SG-3   The floorplan check leaves about 300 um2 of     medium    The layout is synthesized at 1,000 MHz and held  floorplan check, not widened
+         synthesized area for the faster grade                     to the same check; SLVT swaps keep the
+                                                                   footprint
+  SG-4   A power bound in mW lets energy grow with       medium    Standard-cell energy over the workload's window  ``power_ratio.py
+         cycles                                                    bounded at 1,948 nJ (10% above 1.1's 1,771 nJ)   --max-energy-nj`` for each grade
+                                                                   at either clock                                  in ``make signoff``
+  SG-5   The time needed was overstated for most         low       Endpoints below +111 ps counted by class on      run r019
+         endpoints and misplaced for the worst                     1.1's routed database before any change
   =====  ==============================================  ========  ===============================================  ================================
