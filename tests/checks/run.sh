@@ -50,15 +50,19 @@ SRAM_OUT=$out/sram_lane_renamed expect_failure sram_lane_renamed \
 expect_failure sram_counts_one_clock "^FAIL sram power: fakeregfile_32x46 has no clock pin clk" \
   python3 scripts/sram_power.py tests/checks/sram_counts_one_clock.tsv
 
-# power: parasitics that are not there, then the quarter-load run at the full rate
+# power: parasitics that are not there, the quarter-load run at the full rate, then an energy bound
 expect_failure power_missing_spef "SPEF is missing" \
   python3 scripts/power_ratio.py "${1:-build/fennel_lfe/synth/synth.v}" \
   --spef build/checks/none.spef --out "$out/power_missing_spef"
 if [ $# -gt 0 ]; then
   expect_failure power_full_rate "^FAIL quarter power ratio [0-9.]+% above" \
     python3 scripts/power_ratio.py "$1" --plusargs quarter=+spacing=1 --out "$out/power_full_rate"
+  # a bound on the workload's energy that the layout exceeds at 1,000 MHz
+  expect_failure power_energy_bound "^FAIL workload energy [0-9.]+ nJ above 1500 nJ" \
+    python3 scripts/power_ratio.py "$1" --design design_1000.json --max-energy-nj 1500 \
+    --spef "$(dirname "$1")/final.slow.spef" --out "$out/power_energy_bound"
 else
-  echo "WRONG power_full_rate: not run, give a netlist"
+  echo "WRONG power_full_rate, power_energy_bound: not run, give a netlist"
   wrong=1
 fi
 
