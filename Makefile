@@ -181,7 +181,8 @@ equivalence-layout: $(BUILD_DIR)/final/final.odb
 	$(call LAYOUT_EQUIVALENCE,$(BUILD_DIR)/place/place.v,$(LAYOUT_NETLIST),$(LAYOUT_WORK))
 
 # the synthesized netlist against the RTL of an earlier revision, for a change that must keep the function
-REFERENCE ?= release-1.0
+# (default: release 1.1)
+REFERENCE ?= 6e555f5
 equivalence-reference: $(SYNTH_NETLIST)
 	$(call EQUIVALENCE,$(SYNTH_NETLIST),$(BUILD_DIR)/equivalence-$(REFERENCE),$(REFERENCE))
 
