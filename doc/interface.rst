@@ -11,7 +11,7 @@ Ports
   ==================  ===  =====  ========  ====================================
   port                dir  width  clock     function
   ==================  ===  =====  ========  ====================================
-  ``clk``             in   1                core clock, 900 MHz
+  ``clk``             in   1                core clock, 1,000 or 900 MHz
   ``rst_n``           in   1                core reset, active low, asynchronous
   ``s_axis_tdata``    in   64     clk       window beats
   ``s_axis_tvalid``   in   1      clk

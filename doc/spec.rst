@@ -6,7 +6,8 @@ to a 9x9-pixel window by Poisson maximum-likelihood Gauss-Newton iterations.
 Windows arrive on a 64-bit AXI4-Stream and results leave on a second one. The
 localization microscopy processor holds eight copies of the engine, each
 configured over a daisy-chained register ring. The block is hardened flat on
-ASAP7 at 900 MHz with eight SRAM macros.
+ASAP7 with eight SRAM macros, as one layout signed off in two speed grades,
+1,000 MHz and 900 MHz.
 
 What is visible at the ports and registers is defined in
 :doc:`interface`. The bit-exact arithmetic is defined in :doc:`arithmetic`.
@@ -254,8 +255,10 @@ missed. LANES = 5 or 6 shortens it to 1,134 or 891 cycles.
 Clocks, resets and modes
 ------------------------
 
-``clk`` (900 MHz) clocks everything but the ring node, which runs on
-``ring_clk`` (100 MHz, asynchronous). The only crossing is in ``cfg_regs``: a
+``clk`` (1,000 MHz in the faster grade, 900 MHz in the other) clocks
+everything but the ring node, which runs on ``ring_clk`` (100 MHz,
+asynchronous). Both grades run the same cycles, so every bound in cycles
+holds for either. The only crossing is in ``cfg_regs``: a
 request is held in ring-domain registers and passed by a four-phase request
 and acknowledge handshake through ``sync_handshake`` synchronizers, each fed
 straight from the sending domain's request or acknowledge flop. Each side
