@@ -369,7 +369,9 @@ east half, on M5, in the order given in :doc:`interface`. Ring, scan and test
 pins, ``clk`` and ``rst_n`` take the south edge. Macros keep a halo for hold
 buffers and sit flush with the core edge, because rows narrower than 14 um
 beside a macro get no taps. Signals route on M1 to M7. SRAM clock pins hang on
-their wrappers' clock gates.
+their wrappers' clock gates, and each such gate is fed three buffers higher
+in the tree than a register gate would be, so that the macro clock arrives
+ahead of the flops that launch into its 50 ps hold window.
 
 Power grid
 ----------
