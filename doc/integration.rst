@@ -9,7 +9,8 @@ Pin order
 
 The pin order is frozen with the RTL. Signal pins are on M5, 24 nm wide, and
 the positions below are the pin centres from the die's lower left corner in
-the routed layouts of runs r010 and r015, which place them alike. The stream
+the routed layouts of runs r010, r015 and r020, which place them alike (the
+outline check of ``make views`` holds every pin to release 1.1's). The stream
 pins follow the stream switch's port list from west to east along the north
 edge (y = 136.476 um), at a pitch of 1.536 um inside each bus.
 
@@ -52,7 +53,11 @@ whole die, VDD and VSS side by side.
 Clocks and resets
 -----------------
 
-``clk`` runs at 900 MHz and ``ring_clk`` at 100 MHz. The two are asynchronous,
+The block comes in two speed grades from one layout: ``clk`` at 1,000 MHz
+(configuration ``fennel_lfe_1000``) or at 900 MHz (``fennel_lfe``). Both
+grades have the same outline, pins, macros and cycles, and a chip uses the
+views of the grade it runs. ``ring_clk`` runs at 100 MHz. The two clocks are
+asynchronous,
 and the block holds its only crossing itself, so the chip needs no exception
 between them beyond the block's own constraints. Both resets are asynchronous
 inputs, synchronized inside the block by two flops in their own domain.
@@ -72,7 +77,7 @@ In operation ``scan_en`` and ``test_mode`` must be tied to 0. In scan shift
 both are 1 and both clocks run at 100 MHz. ``test_mode`` holds every SRAM's
 enables low, so the memories keep their contents through scan tests.
 
-The layout of run r015 has eight scan chains, ``scan_in[c]`` to
+The layout of run r020 has eight scan chains, ``scan_in[c]`` to
 ``scan_out[c]``, of 2,305 flops each, 18,440 in all. Each flop inverts, so a chain of odd length returns its
 input inverted. Chain 7 starts with the 522 flops of the ``ring_clk``
 domain, which reach the core flops through a lockup latch on ``ring_clk``,
@@ -81,8 +86,8 @@ against ``clk``. The tester must drive both clocks at 100 MHz with their
 rising edges together, because shift is timed with the two clocks as one
 synchronous pair, with setup and hold. The lockup latch opens on the falling
 edge and holds the bit for about half a period, which gives the path into
-the first core flop +4,929.9 ps of setup and +4,902.0 ps of hold at SS, and
-+4,950.7 ps and +4,940.6 ps at FF (flow, run r015). Every clock gate takes
+the first core flop +4,928.9 ps of setup and +4,894.8 ps of hold at SS, and
++4,950.2 ps and +4,937.0 ps at FF (flow, run r020). Every clock gate takes
 ``scan_en`` on its test enable, so all flops shift. The SRAMs are not in any
 chain, and no chain ends on a synchronizer's first stage.
 
@@ -117,28 +122,34 @@ the TT corner (0.7 V, 25 C), each from its Liberty and the activity of a
 gate-level run of the routed netlist with its parasitics. The bench's runs
 give the activity: the workload for full load, 20 us with no windows for
 idle, and windows at a quarter of the sustained rate for quarter load. The
-figures are from ``scripts/power_ratio.py`` in run r015. The SRAMs have a
-typical Liberty only, so their figures are estimates.
+figures are from ``scripts/power_ratio.py`` in run r020, at each grade's
+clock. The SRAMs have a typical Liberty only, so their figures are estimates.
 
-  ==============================  ============  ==========  ==========
-  load                            standard      share of    SRAMs
-                                  cells         full load
-  ==============================  ============  ==========  ==========
-  full load (workload)            10.98 mW      100%        10.97 mW
-  quarter load                    3.25 mW       29.63%      3.52 mW
-  idle, clock running             0.63 mW       5.78%       1.03 mW
-  ==============================  ============  ==========  ==========
+  ==============================  ============  ==========  ==========  ============  ==========  ==========
+  load                            standard      share of    SRAMs,      standard      share of    SRAMs,
+                                  cells,        full load   1,000 MHz   cells,        full load   900 MHz
+                                  1,000 MHz                             900 MHz
+  ==============================  ============  ==========  ==========  ============  ==========  ==========
+  full load (workload)            12.41 mW      100%        12.08 mW    11.19 mW      100%        10.97 mW
+  quarter load                    3.72 mW       29.99%      3.79 mW     3.37 mW       30.12%      3.52 mW
+  idle, clock running             0.79 mW       6.37%       1.03 mW     0.74 mW       6.58%       1.03 mW
+  ==============================  ============  ==========  ==========  ============  ==========  ==========
 
-The sign-off's power check gives 34.0 mW for the block at full load on the
-same workload. Its instance table holds 11.00 mW of standard cells and 11.00
-mW of SRAMs, which agree with the table above within 0.3%. Its total is 12.0
+The workload's standard-cell energy is 1,801.8 nJ at 1,000 MHz and 1,805.0 nJ
+at 900 MHz. The SRAMs do the same work a window at either clock, so their
+power scales with the clock.
+
+The sign-off's power check gives 36.5 mW for the block at full load on the
+same workload at 1,000 MHz and 34.2 mW at 900 MHz. Its instance tables hold
+12.43 mW and 11.20 mW of standard cells and 12.12 mW and 11.01 mW of SRAMs,
+which agree with the table above within 0.4%. Each total is 12.0
 mW above its instance table, because the sign-off adds to each macro's Liberty
 power the requirements' full-load assumption for the IR budget, 1.5 mW a
 macro. Those 12.0 mW are that assumption and not power that the block draws.
 The sign-off's static IR drop takes the same figures, so the drop is taken
 with each macro at its Liberty power plus 1.5 mW, more than the requirements
-assume. It is 1.49% on VDD and 1.44% on VSS, worst at the register file of
-lane 3, against a limit of 3%. A chip that adds its own grid's drop must share
+assume. It is 1.59% on VDD and 1.53% on VSS at 1,000 MHz (1.49% and 1.44% at
+900 MHz), worst at the register file of lane 3, against a limit of 3%. A chip that adds its own grid's drop must share
 the 3% between the levels.
 
 Each SRAM's Liberty gives 1.345 pJ for each rise and each fall of a clock
@@ -149,8 +160,9 @@ clock pin and cost 2.69 pJ a cycle. The counts come from the bench's workload
 run on the RTL (``tests/checks/sram_activity.sh``), per window over the
 workload's 14 windows. The Liberty column is ``scripts/sram_power.py`` on
 those counts at the workload's window rate, and it also counts the input
-toggles that neither timer counts. The sign-off's figures are from its
-instance table in run r015.
+toggles that neither timer counts. The counts are those of release 1.2 as
+well, whose RTL is 1.1's. The power columns are at 900 MHz on release 1.1's
+layout (run r015); release 1.2's totals are in the table above.
 
   ==========================  ======  ======  ======  ==========  ==========  ==========
   macro                       reads   writes  clock   Liberty     power       sign-off
@@ -174,8 +186,8 @@ sign-off's instance table. Run r013 gives release 1.0's table. A sum that
 the adder takes back through ``hold_1`` before anything reads it is no
 longer written.
 
-At idle the clock tree above the coarse clock gates takes 0.24 mW and
-leakage 0.16 mW. Each unit's coarse gate is closed at idle, and 68 clk
+At idle at 1,000 MHz the clock tree above the coarse clock gates takes 0.33 mW
+and leakage 0.18 mW. Each unit's coarse gate is closed at idle, and 68 clk
 registers stay on the free clock (the gate enables, the window buffer's input
 side, the configuration handshake and the reset notice), as ``doc/units.rst``
 lists.
@@ -183,24 +195,25 @@ lists.
 Throughput
 ----------
 
-One engine's sustained throughput at 900 MHz follows from the bench's
-workload run on the RTL, which the sign-off's bench check repeats (runs r010
-and r015, which give the same figures).
+One engine's sustained throughput follows from the bench's workload run on
+the RTL, which the sign-off's bench check repeats (runs r010, r015 and r020,
+which give the same cycles). Both grades run the same cycles.
 A window's cycles are the mean interval between the first beats of successive
 results, with windows offered back to back and results taken at once, grouped
 by the number of emitters in the later result. Cycles per iteration come from
 the calibration windows, as the difference in latency between iteration
 limits, divided by the difference in iterations.
 
-  ===========================  ================  ===============  ============
-  windows                      cycles a window   windows a        cycles an
-                                                 second           iteration
-  ===========================  ================  ===============  ============
-  one emitter                  6,342             141,911          596
-  two emitters                 12,149            74,080           1,168
-  three emitters               20,106            44,763           2,071
-  workload mix                 10,864            82,842
-  ===========================  ================  ===============  ============
+  ===========================  ================  ===============  ===============  ============
+  windows                      cycles a window   windows a        windows a        cycles an
+                                                 second at        second at        iteration
+                                                 1,000 MHz        900 MHz
+  ===========================  ================  ===============  ===============  ============
+  one emitter                  6,342             157,679          141,911          596
+  two emitters                 12,149            82,311           74,080           1,168
+  three emitters               20,106            49,736           44,763           2,071
+  workload mix                 10,864            92,047           82,842
+  ===========================  ================  ===============  ===============  ============
 
 The workload's 14 windows end with no emitter (1), one (6), two (4) and three
 (3). One of its one-emitter windows holds only background and takes about
@@ -212,7 +225,11 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the routed database into
-``build/views``. The timing views come in three corners, built from the kit's
+``build/views/GRADE``, one folder for each grade, ``fennel_lfe_1000`` and
+``fennel_lfe``. The GDS, LEF, netlist and SPEF are the same in both. The
+timing models and constraints differ in the core period, and with it in the
+bound of the configuration handshake and of the reset inputs, nine tenths of
+a period. The timing views come in three corners, built from the kit's
 standard-cell Liberty at each corner and the SRAMs' one typical Liberty at all
 three.
 
@@ -277,10 +294,11 @@ the reason that the block's constraints give for it.
 The block's own port figures are taken without common-path credit, because
 the outside register that a port clock stands for shares no buffer of the
 block's tree with the launching register. A plain timer with the shipped SDC,
-netlist and SPEF then gives every port the block's slack within 4.6 ps
-(run r017).
+netlist and SPEF then gives every port the block's slack within 4.3 ps in
+either grade (run r021).
 
-The sign-off reads the outputs better than these figures by 62 ps at SS for
+On release 1.1's layout the sign-off read the outputs better than these
+figures by 62 ps at SS for
 ``clk`` (s_axis_tready +385.1 ps against +323.2 ps in runs r015 and r017),
 41 ps at TT and 32 ps at FF. In release 1.0, whose clock arrived earlier,
 the differences were 46, 31 and 23 ps, and 8 to 20 ps for ``ring_clk``. Its timer captures an
