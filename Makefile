@@ -83,6 +83,8 @@ runs/layout.png: $(BUILD_DIR)/final/final.odb flow/picture.tcl
 # One layout serves both grades. Each grade's configuration names its design file, whose first clock sets
 # the period of the bench and of the power runs.
 GRADES := fennel_lfe fennel_lfe_1000
+# the design file that a grade's configuration names, for a shell loop over $$grade
+GRADE_DESIGN = sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$$grade.toml
 # standard-cell energy over the workload's window: release 1.1 drew 1,771 nJ, and either grade may take 10% more
 MAX_ENERGY_NJ := 1948
 # SIGNOFF_FLAGS passes --record after a change that moves the figures.
@@ -101,7 +103,7 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png
 	$(call LAYOUT_EQUIVALENCE,$(BUILD_DIR)/place/place.v,$(BUILD_DIR)/final/final.v,$(BUILD_DIR)/equivalence-layout) \
 	    || status=1; \
 	for grade in $(GRADES); do \
-	    design=$$(sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$$grade.toml); \
+	    design=$$($(GRADE_DESIGN)); \
 	    test -f "$$design" || { echo "FAIL signoff/$$grade.toml names no design file"; status=1; continue; }; \
 	    echo "own checks of $$grade ($$design)"; \
 	    python3 scripts/power_ratio.py $(BUILD_DIR)/final/final.v --spef $(BUILD_DIR)/final/final.slow.spef \
@@ -124,7 +126,7 @@ OUTLINE := flow/outline.tsv
 views: $(BUILD_DIR)/final/final.gds
 	rm -rf $(VIEWS_ROOT)
 	for grade in $(GRADES); do \
-	    design=$$(sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$$grade.toml); \
+	    design=$$($(GRADE_DESIGN)); \
 	    period=$$(python3 -c 'import json, sys; print(round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"]))' "$$design"); \
 	    echo "views of $$grade at $$period ps"; \
 	    $(MAKE) --no-print-directory grade-views VIEWS_DIR=$(VIEWS_ROOT)/$$grade CORE_PERIOD_PS=$$period; \

@@ -10,11 +10,15 @@ class Failure(Exception):
     pass
 
 
-def read_lef(path, design):
+def read_text(path, what):
     try:
-        text = open(path).read()
+        return open(path).read()
     except OSError as error:
-        raise Failure(f"the LEF {path} is not read: {error}")
+        raise Failure(f"the {what} {path} is not read: {error}")
+
+
+def read_lef(path, design):
+    text = read_text(path, "LEF")
     macro = re.search(rf"^MACRO {re.escape(design)}\s*$(.*?)^END {re.escape(design)}\s*$", text, re.M | re.S)
     if not macro:
         raise Failure(f"{path} has no MACRO {design}")
@@ -53,17 +57,14 @@ def read_lef(path, design):
 
 
 def read_def_macros(path, macros):
-    try:
-        text = open(path).read()
-    except OSError as error:
-        raise Failure(f"the DEF {path} is not read: {error}")
+    text = read_text(path, "DEF")
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
         raise Failure(f"{path} has no COMPONENTS")
     rows = []
     for entry in section.group(1).split(";"):
         words = entry.split()
-        if len(words) < 2 or words[0] != "-" or words[2] not in macros:
+        if len(words) < 3 or words[0] != "-" or words[2] not in macros:
             continue
         placed = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
         if not placed:
@@ -76,14 +77,8 @@ def read_def_macros(path, macros):
 
 
 def read_table(path):
-    rows = []
-    try:
-        for line in open(path):
-            if line.startswith("#") or not line.strip():
-                continue
-            rows.append(tuple(line.rstrip("\n").split("\t")))
-    except OSError as error:
-        raise Failure(f"the reference {path} is not read: {error}")
+    rows = [tuple(line.split("\t")) for line in read_text(path, "reference").splitlines()
+            if line.strip() and not line.startswith("#")]
     if not rows:
         raise Failure(f"the reference {path} is empty")
     return rows

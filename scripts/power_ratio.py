@@ -523,7 +523,8 @@ def power(out, test, netlist, saif, spef, liberty, nets, period_ps, timeout):
             os.remove(stale)
     environment = dict(os.environ, POWER_LIBERTY=" ".join(liberty), POWER_NETLIST=netlist, POWER_TOP="fennel_lfe",
                        POWER_SDC=os.path.join(ROOT, "constraints/func.sdc"), POWER_SPEF=spef or "",
-                       CORE_PERIOD_PS=f"{period_ps:g}", POWER_SAIF=saif, POWER_SCOPE=f"fennel_lfe_tb/{SCOPE}", POWER_INSTANCES=instances_path,
+                       CORE_PERIOD_PS=f"{period_ps:g}", POWER_SAIF=saif, POWER_SCOPE=f"fennel_lfe_tb/{SCOPE}",
+                       POWER_INSTANCES=instances_path,
                        POWER_DEFAULT="1" if test == "workload" else "")
     with open(log, "w") as stream:
         try:
