@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-sdc unit bench gate-monitor picture clean FORCE
+.PHONY: eco-source eco-synth synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-sdc unit bench gate-monitor picture clean FORCE
 
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
@@ -165,6 +165,46 @@ CHECK_SDC_WORK ?= $(VIEWS_DIR)/work
 check-sdc:
 	python3 scripts/check_sdc.py $(CHECK_SDC) --netlist $(VIEWS_DIR)/$(DESIGN).v \
 	    --liberty "$(SLOW_LIBS) $(MACRO_LIBS)" --work $(CHECK_SDC_WORK)
+
+# edge flag ECO
+# The released rtl/, tb/, tests/cases/ and model/ stay as they are. The ECO's sources are a copy under
+# build/, with the patches of eco/ applied in this order.
+ECO_DESIGN := $(DESIGN)_eco
+ECO_DIR := build/$(ECO_DESIGN)
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := eco/edge_flag_rtl.patch $(filter-out eco/edge_flag_rtl.patch,$(sort $(wildcard eco/*.patch)))
+ECO_COPIED := rtl tb tests/cases tests/models model
+
+eco-source: $(ECO_SOURCE)/applied
+
+$(ECO_DIR)/source.sha256: FORCE
+	$(call stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort))
+
+$(ECO_SOURCE)/applied: $(ECO_DIR)/source.sha256
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl tb model $(ECO_SOURCE)/
+	cp -r tests/cases tests/models $(ECO_SOURCE)/tests/
+	for patch in $(ECO_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 -d $(ECO_SOURCE) --forward --batch --no-backup-if-mismatch < $$patch; \
+	done
+	! find $(ECO_SOURCE) -name '*.rej' -o -name '*.orig' | grep .
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+# the patched RTL through the unchanged synthesis script, which gives the cone that the ECO copies
+ECO_SYNTH := $(ECO_DIR)/synth/synth.v
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_DIR)/synth/inputs.sha256: $(ECO_SOURCE)/applied FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(COMMON_INPUTS))
+
+$(ECO_SYNTH): $(ECO_DIR)/synth/inputs.sha256
+	rm -rf $(ECO_DIR)/synth/stages
+	$(call SYNTHESIS,$(ECO_DIR)/synth,$(FUNC_SDC),$(ECO_RTL_FILES))
+	test -s $@
 
 # checks
 early: $(BUILD_DIR)/place/place.odb
