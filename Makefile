@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: eco-source eco-synth synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-sdc unit bench gate-monitor picture clean FORCE
+.PHONY: eco-source eco-synth eco-cone eco-layout synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-sdc unit bench gate-monitor picture clean FORCE
 
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
@@ -204,6 +204,47 @@ $(ECO_DIR)/synth/inputs.sha256: $(ECO_SOURCE)/applied FORCE
 $(ECO_SYNTH): $(ECO_DIR)/synth/inputs.sha256
 	rm -rf $(ECO_DIR)/synth/stages
 	$(call SYNTHESIS,$(ECO_DIR)/synth,$(FUNC_SDC),$(ECO_RTL_FILES))
+	test -s $@
+
+# ECO stages
+# They start from release 1.2's routed database after the shift-mode hold repair, and work in their own
+# folder, apart from the base flow's stage named eco.
+ECO_REGISTER := u_fit_seq/status_q[7]$$_DFF_P_
+ECO_CONE := $(ECO_DIR)/cone/cone.tcl
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_STAGE_INPUTS := flow/setup.tcl flow/backend.tcl flow/backend.mk flow/extract.tcl $(FUNC_SDC) constraints/shift.sdc \
+    $(wildcard $(FLOW_HOOKS)/*.tcl) $(COMMON_INPUTS)
+
+eco-cone: $(ECO_CONE)
+eco-layout: $(ECO_LAYOUT)/$(DESIGN).gds
+
+$(ECO_DIR)/cone/inputs.sha256: $(ECO_SYNTH) FORCE
+	$(call stamp,$(ECO_SYNTH) scripts/eco_cone.py flow/settings.mk)
+
+$(ECO_CONE): $(ECO_DIR)/cone/inputs.sha256
+	python3 scripts/eco_cone.py --netlist $(ECO_SYNTH) --register '$(ECO_REGISTER)' --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --tcl $@ --report $(ECO_DIR)/cone/cone.txt
+
+define eco_stage
+$(ECO_DIR)/$(1)/inputs.sha256: $(2) FORCE
+	$$(call stamp,$(2) flow/$(1).tcl $(ECO_STAGE_INPUTS))
+
+$(ECO_DIR)/$(1)/$(1).odb: $(ECO_DIR)/$(1)/inputs.sha256
+	rm -f $$@
+	BUILD_DIR=$(ECO_DIR) ECO_START=$(3) ECO_CONE=$(ECO_CONE) ECO_LAYOUT=$(ECO_LAYOUT) \
+	    $$(call ROUTER,flow/$(1).tcl,$(ECO_DIR)/$(1)/$(1).log) > /dev/null
+	flow/check_log.sh $(ECO_DIR)/$(1)/$(1).log
+	test -s $$@
+endef
+
+$(eval $(call eco_stage,edge_insert,$(BUILD_DIR)/final/final.odb $(ECO_CONE),$(BUILD_DIR)/final/final.odb))
+$(eval $(call eco_stage,edge_final,$(ECO_DIR)/edge_insert/edge_insert.odb,$(ECO_DIR)/edge_insert/edge_insert.odb))
+
+$(ECO_LAYOUT)/$(DESIGN).gds: $(ECO_DIR)/edge_final/edge_final.odb flow/stream.py
+	klayout -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(STREAM_CELLS)" -rd empty='fake.*' \
+	    -rd def=$(ECO_LAYOUT)/$(DESIGN).def -rd out=$@ > $(ECO_LAYOUT)/stream.log 2>&1 \
+	    || { cat $(ECO_LAYOUT)/stream.log; exit 1; }
 	test -s $@
 
 # checks

@@ -10,6 +10,29 @@ gds = "build/fennel_lfe_eco/layout/fennel_lfe.gds"
 [frozen]
 start = "build/fennel_lfe/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_fit_seq.status_q[7]$_DFF_P__3836"]
+reason = "the tie cell that held status_q[7] low in release 1.2 is removed, because the edge flag's cone now drives that input"
+
+# the ECO's own targets, derived in doc/spec.rst from the resynthesized cone of status_q[7]
+[[goal]]
+figure = "cells_added"
+max = 74
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
 
 [[mode]]
 name = "func"
