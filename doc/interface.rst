@@ -106,11 +106,20 @@ Status
   4       a trial was rejected because it dropped an emitter
   5       a trial was rejected because it failed
   6       the reported fit reached its iteration limit without converging
-  7       zero
+  7       edge flag, from release 1.3. Set with code 0 when x or y of some
+          reported emitter e < m is +0 or 8.0 (0x00000000 or 0x41000000),
+          and zero with every other code. Release 1.2 reads zero here.
   ======  ===================================================================
 
 For codes 1 and 2, beat 1 holds the starting background and an LL of +0. For
 codes 8 and 9, beat 1 is zero and the iteration count is zero.
+
+The position clamp holds an emitter at +0 or 8.0 when the fit would move it
+out of the window. The edge flag therefore marks a result in which some
+emitter's true centre lies outside the window, and the processor must
+discard or refit that emitter, found by its x or y. The flag compares bit
+patterns. A value of -0 would not set it, but the clamp never gives one. An
+exact +0 or 8.0 that the fit reaches without the clamp sets the flag as well.
 
 Reset notice
 ~~~~~~~~~~~~

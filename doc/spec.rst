@@ -175,6 +175,11 @@ with the smaller model. Otherwise the trial is kept when
 ``ge(mul(2.0, sub(LL_new, LL_kept)), threshold)`` holds, and trials go on.
 A trial that is not kept also ends the sequence.
 
+The result reports the kept model. From release 1.3 its status carries the
+edge flag (bit 7, see :doc:`interface`) when the code is 0 and the x or y of
+a kept emitter is +0 or 8.0, where the position clamp holds an emitter whose
+true centre lies outside the window.
+
 Units
 -----
 
@@ -420,3 +425,35 @@ reciprocal and logarithm are pipelined to one result a cycle. The streams
 have 450 ps outside the block each way, so every stream input is captured in
 a flop and every stream output comes from a flop. Ring ports have 5 ns each
 way at 100 MHz, and in ``shift`` every port has 5 ns.
+
+Release 1.3 layout
+------------------
+
+Release 1.3 adds the edge flag to release 1.2's routed database as a
+functional ECO. No register is added, so the clock tree, the clock gates and
+the scan chains stay as in release 1.2, as do the outline, pins and macros.
+The released RTL and scripts still rebuild release 1.2's routed database
+unchanged, and its final DEF and netlist are checked equal to release 1.2's by
+their sha256 before the ECO starts.
+
+The patches in ``eco/`` are applied to a copy of the sources under
+``build/fennel_lfe_eco/source``, the RTL patch first and the others in order
+of name. The unchanged synthesis script resynthesizes the copy. Registers
+keep their names in synthesis, so the new fan-in cone of ``status_q[7]`` can
+be taken from the resynthesized netlist.
+
+The ECO stage (``make eco-layout``, folder ``build/fennel_lfe_eco/layout``)
+starts from ``build/fennel_lfe/final/final.odb``, which already holds the
+shift-mode hold repair. It copies the cone into the database, removes the tie
+cell that held the register's input low, and places the new cells in free
+sites without moving any placed cell. The touched nets are then rerouted
+incrementally, the rows are filled, timing is repaired on extracted
+parasitics, and the stage writes GDS, DEF, netlist and SPEF.
+
+The cone compares the x and y of the three emitter slots of ``kept_par``
+with +0 and 8.0, masks the compares by ``kept_m``, ORs them and passes the
+result only with code 0. It lies between registers of release 1.2 and has a
+whole cycle at 1,000 MHz. The ECO configurations' goals follow from the
+cone. No placed cell may move, the cells added are those of the cone and of
+the timing repair, and the nets rerouted are those that reach a pin of these
+cells or of the removed tie cell.

@@ -289,6 +289,12 @@ fit_seq
 A pass is over when ``pass_done`` has been seen and ``lanes_busy`` is low.
 The sequencer releases the bank when it hands the result to res_out.
 
+``res_status`` is the register ``status_q``, loaded in state FINISH through
+its own gate (``u_cg_status``). Bit 7 is the edge flag. It is set when the
+code is 0 and the x or y of a kept emitter (``kept_par``, slots below
+``kept_m``) is 0x00000000 or 0x41000000. The six compares, their mask and the
+OR lie between existing registers. Release 1.2 loads a constant zero there.
+
 The state, the counters, the outcome registers and the sequencer's own
 multiplier and adder run on ``step_clk``, a fine gate below the unit clock.
 Its enable ``step_on`` is a flop on ``clk`` loaded from the next state, so the
