@@ -9,9 +9,13 @@ came from a later reading of the plan and the requirements. The coarse clock
 gates per unit changed the clock structure after RTL freeze, and their plan was
 reviewed in the same way (CG-1 to CG-5). The power changes of release 1.1
 were reviewed from a written plan of them in the same way (PW-1 to PW-6), and
-so was the plan of the 1,000 MHz grade of release 1.2 (SG-1 to SG-5).
+so was the plan of the 1,000 MHz grade of release 1.2 (SG-1 to SG-5). The
+edge flag ECO of release 1.3 was reviewed from its written plan as well (EC-1
+to EC-5).
 
-Bench runs are those of ``tb/fennel_lfe_tb.sv``, selected by ``+test=NAME``.
+Bench runs are those of ``tb/fennel_lfe_tb.sv``, selected by ``+test=NAME``,
+and for the EC rows those of its patched copy under
+``build/fennel_lfe_eco/source``.
 
   =====  ==============================================  ========  ===============================================  ================================
   id     failing case                                    severity  fix                                              covered by
@@ -101,4 +105,56 @@ Bench runs are those of ``tb/fennel_lfe_tb.sv``, selected by ``+test=NAME``.
                                                                    at either clock                                  in ``make signoff``
   SG-5   The time needed was overstated for most         low       Endpoints below +111 ps counted by class on      run r019
          endpoints and misplaced for the worst                     1.1's routed database before any change
+  EC-1   The ECO's bench and own checks read the         high      The ECO bench reads the patched cases named by   the ``workload``, ``idle`` and
+         released cases. Workload result tag 0x0001000d            ``+cases=``. Every own check takes the layout    ``quarter`` runs of the ECO
+         (status 0x40, one emitter) reports x = 8.0 and            folder, design file, bench top and case folder   configurations' ``bench`` and
+         y = +0, so the ECO netlist sends status 0xC0,             as inputs. The RTL patch is kept apart from the  ``power`` checks, and the own
+         but the bench's case store reads                          test patches                                     checks in ``make signoff`` on
+         ``tests/cases`` from the root, and the power,                                                              the ECO layout
+         SRAM activity, gate monitor and four-state
+         scripts run from the root with the released
+         bench top. The workload run fails, and so do
+         both power ratios and the energy bound at both
+         clocks. Given the copy's bench top, the gate
+         monitor compiles its monitor, never binds it
+         and passes with nothing checked. The locked
+         cases hold 33 results on the clamp (workload,
+         quarter, numeric)
+  EC-2   The ECO's name and folder collide with the      high      The ECO has a target (``make eco-layout``) and   the ``frozen`` check of both ECO
+         base flow's hold repair. ``make eco`` and                 a folder (``build/fennel_lfe_eco/``) of its own  configurations and the hash
+         ``build/fennel_lfe/eco/`` belong to the                   and starts from                                  comparison in ``make signoff``
+         shift-mode hold repair, whose database feeds              ``build/fennel_lfe/final/final.odb``. The
+         ``final``. A functional ECO written there                 base's final DEF and netlist are shown equal to
+         reruns ``final`` on the ECO layout, so the                release 1.2's by sha256
+         frozen table compares the ECO layout with
+         itself, and the views and own checks read the
+         wrong layout. Starting from
+         ``route/route.odb`` instead loses the hold
+         repair's cells
+  EC-3   The lock does not reach the bench and cases     medium    The bench patch changes only the check of        the list of hunks in the ECO's
+         that sign off release 1.3. It compares the                status bit 7. The changed and new case files     run record, and the patched
+         released ``rtl/``, ``tb/`` and                            are committed inside the test patch and not      bench's runs in CI
+         ``tests/cases/``, which the ECO leaves alone,             regenerated at build. The ECO's run record
+         while release 1.3 is signed off by a patched              lists each hunk. Once released, the patches
+         bench and patched cases under ``build/``. A               join the lock for later changes
+         bench hunk that also dropped the checks of the
+         zero fields would pass, and cases regenerated
+         on another machine can differ, because the
+         model's random generator is not promised to
+         repeat across library versions
+  EC-4   The ECO's own goals are not locked. A full      medium    None to the lock. The locked limits of the ECO   the ``goals`` and ``frozen``
+         reroute after a router stop on a pin without              configurations are the grade's limits. The       checks of both ECO
+         an access point touches about 98,650 nets,                ECO's own goals (``cells_moved``,                configurations
+         against a goal derived from a cone of a few               ``cells_added``, ``nets_rerouted``) follow from
+         hundred cells, and raising the goal in the                the resynthesized cone, so they stand in the
+         project's configuration is a one-line edit                ECO configurations with their derivation in
+         that the lock never sees                                  :doc:`spec`, and a change of one gives its
+                                                                   reason in its commit and run record
+  EC-5   CI runs no coverage or mutants on the only RTL  low       CI's coverage and mutants move to                CI's coverage and mutants groups
+         that can change. Its coverage and mutants run             ``fennel_lfe_eco.toml``. The flag's compare and  on the ECO configuration, and
+         on the 900 MHz base configuration, whose RTL              its mask each get a planted fault that the       the ``faults`` check of both ECO
+         and bench are locked, so a mutant that drops              bench catches (the sign-off's ``faults``         configurations
+         the ``kept_m`` mask, letting a stale 8.0 in an            check). With the cases committed, CI needs no
+         unused slot raise the flag, is never tried                new package
+         before ``make signoff``
   =====  ==============================================  ========  ===============================================  ================================
