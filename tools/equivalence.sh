@@ -1,5 +1,6 @@
 #!/bin/bash
-# tools/equivalence.sh NETLIST WORK_DIR [REVISION]: proves a netlist equal to the RTL of design.json. With a
+# tools/equivalence.sh NETLIST WORK_DIR [REVISION]: proves a netlist equal to the RTL of the design file
+# (DESIGN_FILE, default design.json), with the stages of BUILD_DIR's synthesis as hints. With a
 # revision, the RTL of that revision is synthesized again, proved equal to its own netlist, and that netlist
 # is proved equal to NETLIST.
 set -euo pipefail
@@ -8,6 +9,7 @@ netlist=$(realpath "$1")
 work=$(mkdir -p "$2" && realpath "$2")
 revision=${3:-}
 root=$(pwd)
+design_file=${DESIGN_FILE:-design.json}
 
 rm -rf "$work/in" "$work/reference"
 mkdir -p "$work/in"
@@ -21,14 +23,14 @@ done
 
 # netlist against the RTL of SOURCE_ROOT, with the stages of its synthesis as hints
 prove_rtl() {
-    local job=$1 source_root=$2 candidate=$3 stages=$4
+    local job=$1 source_root=$2 candidate=$3 stages=$4 design=$5
     mkdir -p "$job/in"
     cp "${libraries[@]}" "$job/in/"
     cp "$candidate" "$job/in/net.v"
     cp -r "$stages" "$job/in/stages"
-    mapfile -t sources < <(cd "$source_root" && python3 -c 'import json, os; print("\n".join(os.path.realpath(name) for name in json.load(open("design.json"))["files"]))')
+    mapfile -t sources < <(cd "$source_root" && python3 -c 'import json, os, sys; print("\n".join(os.path.realpath(name) for name in json.load(open(sys.argv[1]))["files"]))' "$design")
     if [ ${#sources[@]} -eq 0 ]; then
-        echo "equivalence: design.json lists no files" >&2
+        echo "equivalence: $design lists no files" >&2
         return 1
     fi
     gatesyn ref --top "$DESIGN" "${lib_words[@]}" --findings "$job/in/findings.txt" \
@@ -53,7 +55,7 @@ prove_rtl() {
 
 if [ -z "$revision" ]; then
     rm -rf "$work/rtl"
-    prove_rtl "$work/rtl" "$root" "$netlist" "$(realpath "$BUILD_DIR/synth/stages")"
+    prove_rtl "$work/rtl" "$root" "$netlist" "$(realpath "$BUILD_DIR/synth/stages")" "$design_file"
     exit 0
 fi
 
@@ -67,5 +69,5 @@ git archive "$revision" design.json rtl constraints | tar -x -C "$work/reference
         constraints/func.sdc "${files[@]}" 2> "$work/reference/synth/synth.log"
 )
 test -s "$work/reference/synth/synth.v"
-prove_rtl "$work/reference/rtl" "$work/reference/source" "$work/reference/synth/synth.v" "$work/reference/synth/stages"
+prove_rtl "$work/reference/rtl" "$work/reference/source" "$work/reference/synth/synth.v" "$work/reference/synth/stages" design.json
 prove_netlists "$work/reference/netlists" "$work/reference/synth/synth.v" "$netlist"
