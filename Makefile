@@ -5,13 +5,18 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: eco-source eco-synth eco-cone eco-layout synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-sdc unit bench gate-monitor picture clean FORCE
+.PHONY: eco-source eco-synth eco-cone eco-layout eco-picture eco-equivalence synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-sdc unit bench gate-monitor picture clean FORCE
 
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# release 1.3 is release 1.2's layout with the edge flag ECO
+ECO_DESIGN := $(DESIGN)_eco
+ECO_DIR := build/$(ECO_DESIGN)
+ECO_LAYOUT := $(ECO_DIR)/final
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD_DIR)/pdn/pdn.odb
@@ -114,24 +119,26 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png
 	exit $$status
 
 # hand-off views
-# Each grade gets the full set in a folder of its own, from the one layout and the grade's period. Each
-# corner's Liberty is written in a session of its own, because with several corners loaded the timing
-# model takes the slow clock-to-output at every corner. The kit has one set of extraction rules, so the three
-# corners' SPEF files are equal in content.
+# Release 1.3's views come from the ECO'd layout. Each grade gets the full set in a folder of its own, from
+# the one layout and the grade's period. Each corner's Liberty is written in a session of its own, because
+# with several corners loaded the timing model takes the slow clock-to-output at every corner. The kit has
+# one set of extraction rules, so the three corners' SPEF files are equal in content.
+ECO_GRADES := $(ECO_DESIGN) $(ECO_DESIGN)_1000
 VIEWS_ROOT := build/views
-VIEWS_DIR ?= $(VIEWS_ROOT)/$(DESIGN)_1000
+VIEWS_DIR ?= $(VIEWS_ROOT)/$(ECO_DESIGN)_1000
 VIEW_CORNERS := slow typical fast
-# outline, pins and macro placement of release 1.1, which every grade keeps
+# outline, pins and macro placement of release 1.1, which every release keeps
 OUTLINE := flow/outline.tsv
-views: $(BUILD_DIR)/final/final.gds
+views: $(ECO_LAYOUT)/final.gds
 	rm -rf $(VIEWS_ROOT)
-	for grade in $(GRADES); do \
+	for grade in $(ECO_GRADES); do \
 	    design=$$($(GRADE_DESIGN)); \
 	    period=$$(python3 -c 'import json, sys; print(round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"]))' "$$design"); \
 	    echo "views of $$grade at $$period ps"; \
-	    $(MAKE) --no-print-directory grade-views VIEWS_DIR=$(VIEWS_ROOT)/$$grade CORE_PERIOD_PS=$$period; \
+	    $(MAKE) --no-print-directory grade-views VIEWS_DIR=$(VIEWS_ROOT)/$$grade CORE_PERIOD_PS=$$period BUILD_DIR=$(ECO_DIR); \
+	    python3 scripts/check_lef.py --lef $(VIEWS_ROOT)/$$grade/$(DESIGN).lef --def $(ECO_LAYOUT)/final.def \
+	        --reference $(OUTLINE); \
 	done
-	python3 scripts/check_lef.py --lef $(VIEWS_DIR)/$(DESIGN).lef --def $(BUILD_DIR)/final/final.def --reference $(OUTLINE)
 
 grade-views:
 	mkdir -p $(VIEWS_DIR)/work
@@ -169,8 +176,6 @@ check-sdc:
 # edge flag ECO
 # The released rtl/, tb/, tests/cases/ and model/ stay as they are. The ECO's sources are a copy under
 # build/, with the patches of eco/ applied in this order.
-ECO_DESIGN := $(DESIGN)_eco
-ECO_DIR := build/$(ECO_DESIGN)
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_PATCHES := eco/edge_flag_rtl.patch $(filter-out eco/edge_flag_rtl.patch,$(sort $(wildcard eco/*.patch)))
 ECO_COPIED := rtl tb tests/cases tests/models model
@@ -211,12 +216,11 @@ $(ECO_SYNTH): $(ECO_DIR)/synth/inputs.sha256
 # folder, apart from the base flow's stage named eco.
 ECO_REGISTER := u_fit_seq/status_q[7]$$_DFF_P_
 ECO_CONE := $(ECO_DIR)/cone/cone.tcl
-ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_STAGE_INPUTS := flow/setup.tcl flow/backend.tcl flow/backend.mk flow/extract.tcl $(FUNC_SDC) constraints/shift.sdc \
     $(wildcard $(FLOW_HOOKS)/*.tcl) $(COMMON_INPUTS)
 
 eco-cone: $(ECO_CONE)
-eco-layout: $(ECO_LAYOUT)/$(DESIGN).gds
+eco-layout: $(ECO_LAYOUT)/final.gds
 
 $(ECO_DIR)/cone/inputs.sha256: $(ECO_SYNTH) FORCE
 	$(call stamp,$(ECO_SYNTH) scripts/eco_cone.py flow/settings.mk)
@@ -240,12 +244,26 @@ endef
 $(eval $(call eco_stage,edge_insert,$(BUILD_DIR)/final/final.odb $(ECO_CONE),$(BUILD_DIR)/final/final.odb))
 $(eval $(call eco_stage,edge_final,$(ECO_DIR)/edge_insert/edge_insert.odb,$(ECO_DIR)/edge_insert/edge_insert.odb))
 
-$(ECO_LAYOUT)/$(DESIGN).gds: $(ECO_DIR)/edge_final/edge_final.odb flow/stream.py
+$(ECO_LAYOUT)/final.gds: $(ECO_DIR)/edge_final/edge_final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(STREAM_CELLS)" -rd empty='fake.*' \
-	    -rd def=$(ECO_LAYOUT)/$(DESIGN).def -rd out=$@ > $(ECO_LAYOUT)/stream.log 2>&1 \
+	    -rd def=$(ECO_LAYOUT)/final.def -rd out=$@ > $(ECO_LAYOUT)/stream.log 2>&1 \
 	    || { cat $(ECO_LAYOUT)/stream.log; exit 1; }
 	test -s $@
+
+# picture of release 1.3 with the ECO's cells marked, whole and around the cone
+eco-picture: runs/layout_eco.png
+
+runs/layout_eco.png: $(ECO_LAYOUT)/final.gds scripts/eco_picture.py
+	python3 scripts/eco_picture.py --gds $(ECO_LAYOUT)/final.gds --def $(ECO_LAYOUT)/final.def --cells edge_flag_ \
+	    --out $@ --detail runs/layout_eco_cone.png
+
+# the ECO'd netlist with its scan chains cut, proved equal to the patched RTL
+eco-equivalence: $(ECO_LAYOUT)/final.gds
+	mkdir -p $(ECO_DIR)/equivalence
+	python3 scripts/scan_cut.py $(ECO_LAYOUT)/final.v $(ECO_DIR)/equivalence/final_cut.v
+	DESIGN_FILE=design_eco.json BUILD_DIR=$(ECO_DIR) \
+	    $(call EQUIVALENCE,$(ECO_DIR)/equivalence/final_cut.v,$(ECO_DIR)/equivalence)
 
 # checks
 early: $(BUILD_DIR)/place/place.odb

@@ -68,12 +68,12 @@ if {[llength [misses $before]] > 0} {
 # outputs
 set layout $::env(ECO_LAYOUT)
 file mkdir $layout
-write_db $layout/$::env(DESIGN).odb
-write_def $layout/$::env(DESIGN).def
-write_verilog -remove_cells $::env(TAP_CELL) $layout/$::env(DESIGN).v
-extract_routed $layout/$::env(DESIGN).def $layout/$::env(DESIGN).slow.spef
-file copy -force $layout/$::env(DESIGN).slow.spef $layout/$::env(DESIGN).fast.spef
-set after [func_figures $layout/$::env(DESIGN).slow.spef]
+write_db $layout/final.odb
+write_def $layout/final.def
+write_verilog -remove_cells $::env(TAP_CELL) $layout/final.v
+extract_routed $layout/final.def $layout/final.slow.spef
+file copy -force $layout/final.slow.spef $layout/final.fast.spef
+set after [func_figures $layout/final.slow.spef]
 
 # reports
 timing_reports $stage
@@ -97,7 +97,7 @@ set figures [dict merge $figures [design_figures]]
 # Timed last and as a mode of its own, as in the base flow. The ECO adds no scan path, so a shift-mode miss
 # is not repaired here and stops the stage.
 read_sdc -mode shift constraints/shift.sdc
-read_parasitics $layout/$::env(DESIGN).slow.spef
+read_parasitics $layout/final.slow.spef
 set shift [timing_figures]
 dict for {key value} $shift {
     dict set figures shift_$key $value

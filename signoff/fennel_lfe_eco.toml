@@ -3,8 +3,8 @@ design = "design_eco.json"
 
 [files]
 synth = "build/fennel_lfe_eco/synth/synth.v"
-def = "build/fennel_lfe_eco/layout/fennel_lfe.def"
-gds = "build/fennel_lfe_eco/layout/fennel_lfe.gds"
+def = "build/fennel_lfe_eco/final/final.def"
+gds = "build/fennel_lfe_eco/final/final.gds"
 
 # release 1.2's routed database is the start
 [frozen]
@@ -92,6 +92,6 @@ from = ["u_cfg_regs.held_addr_q", "u_cfg_regs.held_wdata_q", "u_cfg_regs.held_wr
 reason = "request and answer words held still while the request or acknowledge passes its synchronizer; each is taken under an enable from that synchronizer's output"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
