@@ -29,7 +29,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--min-pct", type=float, default=90.0)
     parser.add_argument("--macros", default=os.environ.get("MACROS"),
-                        help="macro cell names or patterns, blank separated (default: $MACROS, else design.json)")
+                        help="macro cell names or patterns, blank separated (default: $MACROS, else those of "
+                        "$DESIGN_FILE or design.json)")
     parser.add_argument("--top")
     parser.add_argument("--list", type=int, default=0, metavar="N", help="print N ungated flops")
     args = parser.parse_args()

@@ -443,7 +443,8 @@ def read(path, top=None):
 def macro_names(listed):
     if listed is not None:
         return listed.split()
-    design = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "design.json")
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    design = os.path.join(root, os.environ.get("DESIGN_FILE", "design.json"))
     try:
         with open(design) as stream:
             return list(json.load(stream).get("macros") or [])

@@ -21,7 +21,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--max-pct", type=float, default=32.0)
     parser.add_argument("--macros", default=os.environ.get("MACROS"),
-                        help="macro cell names or patterns, blank separated (default: $MACROS, else design.json)")
+                        help="macro cell names or patterns, blank separated (default: $MACROS, else those of "
+                        "$DESIGN_FILE or design.json)")
     parser.add_argument("--top")
     args = parser.parse_args()
     macros = check_netlist.macro_names(args.macros)

@@ -15,6 +15,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import bench_inputs
 import check_netlist
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -165,20 +166,19 @@ def bench_verdict(status, text, what):
 
 # inputs
 
-def design_files(design_file):
+def design_files(design_file, bench_top, cases):
     design = json.load(open(need(os.path.join(ROOT, design_file), "design file")))
-    rtl = [need(os.path.join(ROOT, path), "RTL file") for path in design["files"]]
-    bench = design["bench"]
-    if bench["top"] != "fennel_lfe_tb":
-        raise Failure(f"the harness is built for fennel_lfe_tb, {design_file} names {bench['top']}")
-    bench_files = [need(os.path.join(ROOT, path), "bench file") for path in bench["files"]]
-    for folder in bench.get("data", []):
-        need(os.path.join(ROOT, folder), "bench data")
+    try:
+        bench = bench_inputs.Bench(design_file, bench_top, cases)
+    except bench_inputs.Failure as error:
+        raise Failure(str(error))
+    if bench.top != "fennel_lfe_tb":
+        raise Failure(f"the harness is built for fennel_lfe_tb, {design_file} names {bench.top}")
     models = sorted(glob.glob(os.path.join(ROOT, "tests/models/*.sv")))
     for macro in design["macros"]:
         need(os.path.join(ROOT, f"tests/models/{macro}.sv"), f"model of {macro}")
     need(os.path.join(ROOT, "tests/models/ICGx1_ASAP7_75t_L.sv"), "clock gate model")
-    return design, rtl, bench_files, models
+    return design, bench, models
 
 
 def liberty_files(platform, macros):
@@ -234,17 +234,18 @@ def write_cell_models(platform, folder):
 
 VERILATOR_FLAGS = ["--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
                    "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "--x-initial", "unique", "--x-assign", "unique",
-                   "--top-module", "fennel_lfe_tb", "-Itb", "--output-groups", "4", "--output-split-cfuncs", "1000"]
+                   "--top-module", "fennel_lfe_tb", "--output-groups", "4", "--output-split-cfuncs", "1000"]
 RUN_FLAGS = ["+verilator+rand+reset+2", "+verilator+seed+1"]
 MAKE_FLAGS = ["OPT_FAST=-O1", "OPT_GLOBAL=-O1"]
 
 
-def build_rtl(out, rtl, bench_files, models, jobs, timeout):
+def build_rtl(out, bench, models, jobs, timeout):
     folder = os.path.join(out, "rtl")
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
-    status, _ = run(["verilator", "--binary", "-j", jobs, *VERILATOR_FLAGS, "--Mdir", os.path.join(folder, "obj"),
-                     "-o", "bench", "-MAKEFLAGS", " ".join(MAKE_FLAGS), *models, *rtl, *bench_files],
+    status, _ = run(["verilator", "--binary", "-j", jobs, *VERILATOR_FLAGS, f"-I{bench.folder}", "--Mdir",
+                     os.path.join(folder, "obj"), "-o", "bench", "-MAKEFLAGS", " ".join(MAKE_FLAGS), *models,
+                     *bench.rtl, *bench.files],
                     os.path.join(folder, "build.log"), timeout)
     program = os.path.join(folder, "obj", "bench")
     if status != 0 or not os.path.exists(program):
@@ -252,16 +253,17 @@ def build_rtl(out, rtl, bench_files, models, jobs, timeout):
     return program
 
 
-def build_gates(out, netlist, bench_files, cells, models, jobs, timeout):
+def build_gates(out, netlist, bench, cells, models, jobs, timeout):
     folder = os.path.join(out, "gates")
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
     harness = os.path.join(folder, "harness.cpp")
     with open(harness, "w") as stream:
         stream.write(HARNESS)
-    status, _ = run(["verilator", "--cc", "--exe", "--build", "-j", jobs, *VERILATOR_FLAGS, "--trace-saif",
-                     "--trace-underscore", "--trace-depth", "2", "--Mdir", os.path.join(folder, "obj"), "-o", "bench",
-                     "-MAKEFLAGS", " ".join(MAKE_FLAGS), netlist, *cells, *models, *bench_files, harness],
+    status, _ = run(["verilator", "--cc", "--exe", "--build", "-j", jobs, *VERILATOR_FLAGS, f"-I{bench.folder}",
+                     "--trace-saif", "--trace-underscore", "--trace-depth", "2", "--Mdir", os.path.join(folder, "obj"),
+                     "-o", "bench", "-MAKEFLAGS", " ".join(MAKE_FLAGS), netlist, *cells, *models, *bench.files,
+                     harness],
                     os.path.join(folder, "build.log"), timeout)
     program = os.path.join(folder, "obj", "bench")
     if status != 0 or not os.path.exists(program):
@@ -643,7 +645,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--spef")
-    parser.add_argument("--design", default="design.json", help="design file of the grade, for its clock periods")
+    parser.add_argument("--design", default=os.environ.get("DESIGN_FILE", "design.json"),
+                        help="design file of the grade, for its clock periods, RTL and bench (default: $DESIGN_FILE, "
+                        "else design.json)")
+    parser.add_argument("--bench-top", default=os.environ.get("BENCH_TOP") or None,
+                        help="file that defines the bench's top module (default: $BENCH_TOP, else the design file's)")
+    parser.add_argument("--cases", default=os.environ.get("CASE_DIR") or None,
+                        help="case folder of the bench (default: $CASE_DIR, else the design file's bench data)")
     parser.add_argument("--max-energy-nj", type=float,
                         help="bound on the standard-cell energy over the workload's window")
     parser.add_argument("--out", default=os.path.join(ROOT, "build/power"))
@@ -672,12 +680,15 @@ def main():
             if not shutil.which(tool):
                 raise Failure(f"{tool} is not installed")
         need(os.path.join(ROOT, "constraints/func.sdc"), "functional constraints")
-        design, rtl, bench_files, models = design_files(args.design)
+        design, bench, models = design_files(args.design, args.bench_top, args.cases)
+        for test in RUNS:
+            extra[test].append(f"+cases={bench.cases}")
         periods_ps = {clock["port"]: round(1000 * clock["period_ns"], 3) for clock in design["clocks"]}
         if set(periods_ps) != {"clk", "ring_clk"}:
             raise Failure(f"{args.design} gives clocks {', '.join(periods_ps)}, not clk and ring_clk")
         period_ns = periods_ps["clk"] / 1000
         print(f"design file {args.design}: clk {periods_ps['clk']:g} ps, ring_clk {periods_ps['ring_clk']:g} ps")
+        print(f"bench top {bench.bench_top}, cases {bench.cases}")
         macros = list(design["macros"])
         liberty = liberty_files(platform, macros)
         os.makedirs(args.out, exist_ok=True)
@@ -701,14 +712,14 @@ def main():
 
         # reference windows from the RTL, then the gate-level runs with their activity
         jobs = max(1, args.jobs)
-        program = build_rtl(args.out, rtl, bench_files, models, jobs, args.timeout)
+        program = build_rtl(args.out, bench, models, jobs, args.timeout)
         with concurrent.futures.ThreadPoolExecutor(max_workers=min(jobs, len(RUNS))) as pool:
             windows = dict(zip(RUNS, pool.map(
                 lambda test: rtl_run(program, args.out, test, extra[test], period_ns, args.timeout), RUNS)))
         for test in RUNS:
             print(f"window {test}: {windows[test][0]} to {windows[test][1]} ns")
 
-        program = build_gates(args.out, netlist_copy, bench_files, cells, models, jobs, args.timeout)
+        program = build_gates(args.out, netlist_copy, bench, cells, models, jobs, args.timeout)
         with concurrent.futures.ThreadPoolExecutor(max_workers=min(jobs, len(RUNS))) as pool:
             traces = dict(zip(RUNS, pool.map(
                 lambda test: gate_run(program, args.out, test, extra[test], windows[test][:2], windows[test][2],

@@ -1,52 +1,44 @@
 #!/bin/bash
-# usage: tests/checks/sram_activity.sh [RTL_PATCH]
-# Reads, writes and clock edges of every SRAM macro in the bench's workload run on the RTL, for the whole
-# run and for the workload's span, with the windows of each. A patch, with paths as in the repository, is
-# applied to a copy of the RTL and never to rtl/.
+# usage: [DESIGN_FILE=F] [BENCH_TOP=F] [CASE_DIR=D] tests/checks/sram_activity.sh [RTL_PATCH]
+# Reads, writes and clock edges of every SRAM macro in the workload run of the design file's bench (default
+# design.json) on its RTL, for the whole run and for the workload's span, with the windows of each. A patch,
+# with paths as in the repository, is applied to a copy of the RTL and never to the RTL itself.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${SRAM_OUT:-$root/build/sram_activity}
+design_file=${DESIGN_FILE:-design.json}
 rm -rf "$out"
 mkdir -p "$out"
 cd "$root"
 
 source scripts/rtl_sources.sh
-rtl_sources "sram activity" "$out" "$@" || exit 1
-design_file=${DESIGN_FILE:-design.json}
-period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_file") \
-  || { echo "FAIL sram activity: no core period in $design_file"; exit 1; }
-mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_file")
+rtl_sources "sram activity" "$out" "$design_file" "$@" || exit 1
 
-# the testbench top gets the monitor in a copy
-for index in "${!bench[@]}"; do
-  if [ "${bench[$index]}" = tb/fennel_lfe_tb.sv ]; then
-    sed '/^  tb_case_store u_case ();$/a\  tb_sram_monitor u_sram_monitor ();' tb/fennel_lfe_tb.sv > "$out/fennel_lfe_tb.sv"
-    if ! grep -q "tb_sram_monitor" "$out/fennel_lfe_tb.sv"; then
-      echo "FAIL sram activity: no place for the monitor"
-      exit 1
-    fi
-    bench[$index]=$out/fennel_lfe_tb.sv
-  fi
-done
-bench+=(tb/tb_sram_monitor.sv)
+# the bench top gets the monitor in a copy, and the monitor comes from the bench's own folder
+inputs=$(python3 scripts/bench_inputs.py --design "$design_file" --place tb_sram_monitor u_sram_monitor \
+  "$out/bench_top.sv") || { echo "FAIL sram activity: $inputs"; exit 1; }
+eval "$inputs"
+echo "sram activity: $design_file, bench top $bench_top (instance $placement), cases $cases"
+if ! printf '%s\n' "${bench[@]}" | grep -q "tb_sram_monitor.sv"; then
+  bench+=("$bench_folder/tb_sram_monitor.sv")
+fi
 for file in "${sources[@]}" "${bench[@]}"; do
   test -f "$file" || { echo "FAIL sram activity: $file is missing"; exit 1; }
 done
-grep -q "tb_sram_monitor" "$out/fennel_lfe_tb.sv" 2>/dev/null || { echo "FAIL sram activity: no bench top"; exit 1; }
 
 # A name in a bind connection that the design lacks would become an undriven net, so it stops the build.
 if ! timeout 1800 verilator --binary -j 4 --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
      -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Werror-IMPLICIT --x-initial unique --x-assign unique \
-     --top-module fennel_lfe_tb -Itb --Mdir "$out/obj" -o bench tests/models/*.sv "${sources[@]}" "${bench[@]}" \
-     > "$out/build.log" 2>&1; then
+     --top-module fennel_lfe_tb -I"$bench_folder" --Mdir "$out/obj" -o bench tests/models/*.sv "${sources[@]}" \
+     "${bench[@]}" > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "FAIL sram activity: the bench does not build, see $out/build.log"
   exit 1
 fi
 
 # The first run finds the workload's span, and the second counts within it.
-plusargs=(+test=workload +period_ns=$period_ns +verilator+rand+reset+2 +verilator+seed+1)
+plusargs=(+cases="$cases" +test=workload +period_ns=$period_ns +verilator+rand+reset+2 +verilator+seed+1)
 bench_run() {
   local log=$1
   shift
