@@ -1,18 +1,21 @@
 #!/bin/bash
-# usage: tools/xstate.sh [RTL_PATCH]
-# A patch, with paths as in the repository, is applied to a copy of the RTL and never to rtl/.
+# usage: [DESIGN_FILE=F] tools/xstate.sh [RTL_PATCH]
+# The RTL comes from the design file (default design.json). A patch, with paths as in the repository, is
+# applied to a copy of the RTL and never to the RTL itself.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${XSTATE_OUT:-$root/build/xstate}
 seed=${SEED:-1}
+design_file=${DESIGN_FILE:-design.json}
 rm -rf "$out"
 mkdir -p "$out"
 cd "$root"
 
 command -v poppy > /dev/null || { echo "FAIL xstate: poppy is not installed"; exit 1; }
 source scripts/rtl_sources.sh
-rtl_sources xstate "$out" "$@" || exit 1
+rtl_sources xstate "$out" "$design_file" "$@" || exit 1
+echo "xstate: RTL of $design_file"
 
 for file in "${sources[@]}"; do
   test -f "$file" || { echo "FAIL xstate: $file is missing"; exit 1; }
