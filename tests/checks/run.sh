@@ -42,6 +42,20 @@ GATE_OUT=$out/gate_step_enable_late expect_failure gate_step_enable_late \
   "^FAIL gate monitor: BENCH FAIL gate monitor at .*register load on step_clk in .*u_fit_seq asserted while its clock is stopped" \
   tests/checks/gate_monitor.sh tests/checks/gate_step_enable_late.patch
 
+# the gate monitor given a bench top that does not define the bench's top module, then one whose monitor
+# instance sits in a region that is never compiled, so that the monitor is never bound
+BENCH_TOP=tb/tb_case_store.sv GATE_OUT=$out/gate_top_elsewhere expect_failure gate_top_elsewhere \
+  "^FAIL gate monitor: bench top tb/tb_case_store.sv does not define module fennel_lfe_tb" \
+  tests/checks/gate_monitor.sh
+python3 - tb/fennel_lfe_tb.sv "$out/gate_top_compiled_out.sv" <<'PYTHON'
+import sys
+head, tail = open(sys.argv[1]).read().rsplit("endmodule", 1)
+guarded = "`ifdef GATE_MONITOR\n  tb_gate_monitor u_gate_monitor ();\n`endif\n"
+open(sys.argv[2], "w").write(head + guarded + "endmodule" + tail)
+PYTHON
+BENCH_TOP=$out/gate_top_compiled_out.sv GATE_OUT=$out/gate_top_compiled_out expect_failure gate_top_compiled_out \
+  "^FAIL gate monitor: \+test=idle: the monitor reported no checked enable" tests/checks/gate_monitor.sh +test=idle
+
 # SRAM activity with the lane's near-forward select renamed, which leaves the monitor's connection undriven,
 # then a register file counted on one clock pin
 SRAM_OUT=$out/sram_lane_renamed expect_failure sram_lane_renamed \
