@@ -94,27 +94,41 @@ GRADE_DESIGN = sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$$grade.toml
 MAX_ENERGY_NJ := 1948
 # SIGNOFF_FLAGS passes --record after a change that moves the figures.
 SIGNOFF_FLAGS ?=
+# The own checks judge CHECK_LAYOUT, a folder with one netlist (.v), one DEF and one slow SPEF, whose netlist
+# must equal CHECK_GOLDEN. Each NAME=FILE of CHECK_DESIGNS gives a design file and the name of its outputs,
+# and the first also gives the RTL of the four-state run. The defaults are the final layout and the grades'
+# design files.
+CHECK_LAYOUT ?= $(BUILD_DIR)/final
+CHECK_GOLDEN ?= $(BUILD_DIR)/place/place.v
+CHECK_DESIGNS ?= $(foreach grade,$(GRADES),$(grade)=$(shell grade=$(grade); $(GRADE_DESIGN)))
 # Every check runs, and the target fails afterwards if any of them failed.
 signoff: $(BUILD_DIR)/final/final.gds runs/layout.png
 	status=0; \
 	for grade in $(GRADES); do \
 	    signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-$$grade || status=1; \
 	done; \
-	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan/floorplan.def --placed $(BUILD_DIR)/final/final.def || status=1; \
-	python3 scripts/check_gating.py $(BUILD_DIR)/final/final.v || status=1; \
-	python3 scripts/check_vt.py $(BUILD_DIR)/final/final.v || status=1; \
-	tools/xstate.sh || status=1; \
-	tools/scan_shift.sh $(BUILD_DIR)/final/final.v || status=1; \
-	$(call LAYOUT_EQUIVALENCE,$(BUILD_DIR)/place/place.v,$(BUILD_DIR)/final/final.v,$(BUILD_DIR)/equivalence-layout) \
-	    || status=1; \
-	for grade in $(GRADES); do \
-	    design=$$($(GRADE_DESIGN)); \
-	    test -f "$$design" || { echo "FAIL signoff/$$grade.toml names no design file"; status=1; continue; }; \
-	    echo "own checks of $$grade ($$design)"; \
-	    python3 scripts/power_ratio.py $(BUILD_DIR)/final/final.v --spef $(BUILD_DIR)/final/final.slow.spef \
-	        --design $$design --max-energy-nj $(MAX_ENERGY_NJ) --out build/power-$$grade --jobs 4 || status=1; \
-	    DESIGN_FILE=$$design GATE_OUT=build/gate_monitor-$$grade tests/checks/gate_monitor.sh || status=1; \
-	    DESIGN_FILE=$$design SRAM_OUT=build/sram_activity-$$grade tests/checks/sram_activity.sh || status=1; \
+	layout=(); \
+	for kind in .v .def .slow.spef; do \
+	    files=($(CHECK_LAYOUT)/*$$kind); \
+	    [ $${#files[@]} -eq 1 ] && [ -f "$$files" ] || { echo "FAIL $(CHECK_LAYOUT) holds no single *$$kind"; status=1; }; \
+	    layout+=("$${files[0]}"); \
+	done; \
+	echo "own checks of $${layout[*]}"; \
+	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan/floorplan.def --placed $${layout[1]} || status=1; \
+	python3 scripts/check_gating.py $${layout[0]} || status=1; \
+	python3 scripts/check_vt.py $${layout[0]} || status=1; \
+	first=$(firstword $(CHECK_DESIGNS)); DESIGN_FILE=$${first#*=} tools/xstate.sh || status=1; \
+	tools/scan_shift.sh $${layout[0]} || status=1; \
+	$(call LAYOUT_EQUIVALENCE,$(CHECK_GOLDEN),$${layout[0]},$(dir $(CHECK_LAYOUT:/=))equivalence-layout) || status=1; \
+	for entry in $(CHECK_DESIGNS); do \
+	    name=$$(basename $${entry%%=*} .json); \
+	    design=$${entry#*=}; \
+	    test -f "$$design" || { echo "FAIL $$name has no design file"; status=1; continue; }; \
+	    echo "own checks of $$name ($$design)"; \
+	    python3 scripts/power_ratio.py $${layout[0]} --spef $${layout[2]} \
+	        --design $$design --max-energy-nj $(MAX_ENERGY_NJ) --out build/power-$$name --jobs 4 || status=1; \
+	    DESIGN_FILE=$$design GATE_OUT=build/gate_monitor-$$name tests/checks/gate_monitor.sh || status=1; \
+	    DESIGN_FILE=$$design SRAM_OUT=build/sram_activity-$$name tests/checks/sram_activity.sh || status=1; \
 	done; \
 	exit $$status
 
