@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: eco-source eco-synth eco-cone eco-layout eco-picture eco-equivalence synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-sdc unit bench gate-monitor picture clean FORCE
+.PHONY: eco-source eco-synth eco-cone eco-layout eco-picture synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-sdc unit bench gate-monitor picture clean FORCE
 
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
@@ -86,25 +86,30 @@ runs/layout.png: $(BUILD_DIR)/final/final.odb flow/picture.tcl
 
 # sign-off of the final layout
 # One layout serves both grades. Each grade's configuration names its design file, whose first clock sets
-# the period of the bench and of the power runs.
+# the period of the bench and of the power runs. Release 1.3 signs off the ECO'd layout in both grades, after
+# release 1.2's final DEF and netlist are shown equal to those that it was signed off with.
 GRADES := fennel_lfe fennel_lfe_1000
+ECO_GRADES := $(ECO_DESIGN) $(ECO_DESIGN)_1000
+SIGNOFF_GRADES ?= $(ECO_GRADES)
 # the design file that a grade's configuration names, for a shell loop over $$grade
 GRADE_DESIGN = sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$$grade.toml
 # standard-cell energy over the workload's window: release 1.1 drew 1,771 nJ, and either grade may take 10% more
 MAX_ENERGY_NJ := 1948
 # SIGNOFF_FLAGS passes --record after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-# The own checks judge CHECK_LAYOUT, a folder with one netlist (.v), one DEF and one slow SPEF, whose netlist
-# must equal CHECK_GOLDEN. Each NAME=FILE of CHECK_DESIGNS gives a design file and the name of its outputs,
-# and the first also gives the RTL of the four-state run. The defaults are the final layout and the grades'
-# design files.
-CHECK_LAYOUT ?= $(BUILD_DIR)/final
-CHECK_GOLDEN ?= $(BUILD_DIR)/place/place.v
-CHECK_DESIGNS ?= $(foreach grade,$(GRADES),$(grade)=$(shell grade=$(grade); $(GRADE_DESIGN)))
+# The own checks judge CHECK_LAYOUT, a folder with one netlist (.v), one DEF and one slow SPEF. Its netlist
+# must equal CHECK_GOLDEN, or with no golden, the RTL of the first design file once the scan chains are cut.
+# Each NAME=FILE of CHECK_DESIGNS gives a design file and the name of its outputs, and the first also gives
+# the RTL of the four-state run. The defaults are the ECO'd layout and the ECO grades' design files; release
+# 1.2's are CHECK_LAYOUT=$(BUILD_DIR)/final, CHECK_GOLDEN=$(BUILD_DIR)/place/place.v and SIGNOFF_GRADES="$(GRADES)".
+CHECK_LAYOUT ?= $(ECO_LAYOUT)
+CHECK_GOLDEN ?=
+CHECK_DESIGNS ?= $(foreach grade,$(SIGNOFF_GRADES),$(grade)=$(shell grade=$(grade); $(GRADE_DESIGN)))
 # Every check runs, and the target fails afterwards if any of them failed.
-signoff: $(BUILD_DIR)/final/final.gds runs/layout.png
+signoff: $(BUILD_DIR)/final/final.gds runs/layout.png $(ECO_LAYOUT)/final.gds runs/layout_eco.png
 	status=0; \
-	for grade in $(GRADES); do \
+	sha256sum -c eco/release_1.2.sha256 || { echo "FAIL release 1.2's final layout was not rebuilt unchanged"; status=1; }; \
+	for grade in $(SIGNOFF_GRADES); do \
 	    signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-$$grade || status=1; \
 	done; \
 	layout=(); \
@@ -119,7 +124,13 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png
 	python3 scripts/check_vt.py $${layout[0]} || status=1; \
 	first=$(firstword $(CHECK_DESIGNS)); DESIGN_FILE=$${first#*=} tools/xstate.sh || status=1; \
 	tools/scan_shift.sh $${layout[0]} || status=1; \
-	$(call LAYOUT_EQUIVALENCE,$(CHECK_GOLDEN),$${layout[0]},$(dir $(CHECK_LAYOUT:/=))equivalence-layout) || status=1; \
+	work=$(dir $(CHECK_LAYOUT:/=))equivalence-layout; \
+	if [ -n "$(CHECK_GOLDEN)" ]; then \
+	    $(call LAYOUT_EQUIVALENCE,$(CHECK_GOLDEN),$${layout[0]},$$work) || status=1; \
+	else \
+	    mkdir -p $$work && python3 scripts/scan_cut.py $${layout[0]} $$work/final_cut.v \
+	        && DESIGN_FILE=$${first#*=} BUILD_DIR=$(ECO_DIR) $(call EQUIVALENCE,$$work/final_cut.v,$$work) || status=1; \
+	fi; \
 	for entry in $(CHECK_DESIGNS); do \
 	    name=$$(basename $${entry%%=*} .json); \
 	    design=$${entry#*=}; \
@@ -137,7 +148,6 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png
 # the one layout and the grade's period. Each corner's Liberty is written in a session of its own, because
 # with several corners loaded the timing model takes the slow clock-to-output at every corner. The kit has
 # one set of extraction rules, so the three corners' SPEF files are equal in content.
-ECO_GRADES := $(ECO_DESIGN) $(ECO_DESIGN)_1000
 VIEWS_ROOT := build/views
 VIEWS_DIR ?= $(VIEWS_ROOT)/$(ECO_DESIGN)_1000
 VIEW_CORNERS := slow typical fast
@@ -272,13 +282,6 @@ runs/layout_eco.png: $(ECO_LAYOUT)/final.gds scripts/eco_picture.py
 	python3 scripts/eco_picture.py --gds $(ECO_LAYOUT)/final.gds --def $(ECO_LAYOUT)/final.def --cells edge_flag_ \
 	    --out $@ --detail runs/layout_eco_cone.png
 
-# the ECO'd netlist with its scan chains cut, proved equal to the patched RTL
-eco-equivalence: $(ECO_LAYOUT)/final.gds
-	mkdir -p $(ECO_DIR)/equivalence
-	python3 scripts/scan_cut.py $(ECO_LAYOUT)/final.v $(ECO_DIR)/equivalence/final_cut.v
-	DESIGN_FILE=design_eco.json BUILD_DIR=$(ECO_DIR) \
-	    $(call EQUIVALENCE,$(ECO_DIR)/equivalence/final_cut.v,$(ECO_DIR)/equivalence)
-
 # checks
 early: $(BUILD_DIR)/place/place.odb
 	for grade in $(GRADES); do \
@@ -308,13 +311,16 @@ check-floorplan: $(BUILD_DIR)/place/place.odb
 unit:
 	tests/unit/run.sh
 
-# Coverage and mutants do not depend on the period, so the faster grade runs its bench alone.
-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
-	signoff run signoff/$(DESIGN)_1000.toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench-1000
+# Coverage and mutants run on the ECO configuration, the only one whose RTL and bench can still change, and
+# do not depend on the period, so the faster grade runs its bench alone. The released bench still runs on the
+# released RTL.
+bench: eco-source
+	signoff run signoff/$(ECO_DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
+	signoff run signoff/$(ECO_DESIGN)_1000.toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench-1000
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-bench-released
 
-gate-monitor:
-	tests/checks/gate_monitor.sh
+gate-monitor: eco-source
+	DESIGN_FILE=design_eco.json tests/checks/gate_monitor.sh
 
 ci: bench gate-monitor place equivalence early check-floorplan
 
