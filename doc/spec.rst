@@ -453,7 +453,22 @@ parasitics, and the stage writes GDS, DEF, netlist and SPEF.
 The cone compares the x and y of the three emitter slots of ``kept_par``
 with +0 and 8.0, masks the compares by ``kept_m``, ORs them and passes the
 result only with code 0. It lies between registers of release 1.2 and has a
-whole cycle at 1,000 MHz. The ECO configurations' goals follow from the
-cone. No placed cell may move, the cells added are those of the cone and of
-the timing repair, and the nets rerouted are those that reach a pin of these
-cells or of the removed tie cell.
+whole cycle at 1,000 MHz. Resynthesized, it has 74 cells (49 four- and
+five-input ANDs, 11 AND-ORs and 14 inverters) and 74 nets of its own, and it
+reads 198 register outputs: 192 bits of ``kept_par`` (x and y of three
+slots), both bits of ``kept_m`` and the four bits of ``code_q``.
+
+The ECO configurations' goals follow from the cone.
+
+  ==============  =====  ===================================================
+  figure          bound  derivation
+  ==============  =====  ===================================================
+  cells_added     74     the cone's cells, with no repair cell, because the
+                         cone meets timing as placed
+  cells_removed   1      the tie cell of ``status_q[7]``
+  cells_resized   0      no start cell is sized
+  cells_moved     0      every start cell is locked while the cone is placed
+  nets_rerouted   300    the cone's 74 nets and the 198 register outputs
+                         that gain loads, 272 in all, with 10% for the
+                         neighbouring nets whose wires the router moves
+  ==============  =====  ===================================================
