@@ -95,3 +95,15 @@ reason = "request and answer words held still while the request or acknowledge p
 workload = "test=workload,cases=cases"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# The edge flag's compare and its kept_m mask, damaged in the built copy of fit_seq. Each build fails when
+# its pattern is missing, so that no fault runs on an undamaged copy.
+[[fault]]
+name = "edge_high_compare_dropped"
+build = '''grep -q 'value == FP_ZERO || value == EDGE_HIGH;' build/fennel_lfe_eco/source/rtl/fit_seq.sv && sed -i 's/value == FP_ZERO || value == EDGE_HIGH;/value == FP_ZERO;/' build/fennel_lfe_eco/source/rtl/fit_seq.sv'''
+fails = "bench"
+
+[[fault]]
+name = "edge_mask_dropped"
+build = '''grep -q 'if (e < kept_m && (on_edge' build/fennel_lfe_eco/source/rtl/fit_seq.sv && sed -i 's/if (e < kept_m && (on_edge/if ((on_edge/' build/fennel_lfe_eco/source/rtl/fit_seq.sv'''
+fails = "bench"
