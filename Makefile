@@ -98,7 +98,8 @@ MAX_ENERGY_NJ := 1948
 # SIGNOFF_FLAGS passes --record after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 # The own checks judge CHECK_LAYOUT, a folder with one netlist (.v), one DEF and one slow SPEF. Its netlist
-# must equal CHECK_GOLDEN, or with no golden, the RTL of the first design file once the scan chains are cut.
+# must equal CHECK_GOLDEN, or with no golden, the RTL of the first design file once the scan chains are cut,
+# and the released bench must then fail on it exactly where the edge flag is set.
 # Each NAME=FILE of CHECK_DESIGNS gives a design file and the name of its outputs, and the first also gives
 # the RTL of the four-state run. The defaults are the ECO'd layout and the ECO grades' design files; release
 # 1.2's are CHECK_LAYOUT=$(BUILD_DIR)/final, CHECK_GOLDEN=$(BUILD_DIR)/place/place.v and SIGNOFF_GRADES="$(GRADES)".
@@ -130,6 +131,7 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png $(ECO_LAYOUT)/final.gds ru
 	else \
 	    mkdir -p $$work && python3 scripts/scan_cut.py $${layout[0]} $$work/final_cut.v \
 	        && DESIGN_FILE=$${first#*=} BUILD_DIR=$(ECO_DIR) $(call EQUIVALENCE,$$work/final_cut.v,$$work) || status=1; \
+	    DESIGN_FILE=$${first#*=} tests/checks/released_bench.sh netlist $${layout[0]} || status=1; \
 	fi; \
 	for entry in $(CHECK_DESIGNS); do \
 	    name=$$(basename $${entry%%=*} .json); \
