@@ -21,6 +21,45 @@ ECO'd layout with both ECO configurations::
 and ``runs/signoff/r023_fennel_lfe_eco_1000.txt``. The ECO stages gave the same
 DEF as in r022.
 
+Patches
+-------
+
+The copy under ``build/fennel_lfe_eco/source`` took these hunks, in this
+order (``eco/edge_flag_rtl.patch`` first, then the others by name):
+
+  ==============================  ================================  ==========================================
+  patch                           file, hunk                        change
+  ==============================  ================================  ==========================================
+  ``edge_flag_rtl.patch``         ``rtl/fit_seq.sv`` -65            constant ``EDGE_HIGH`` (8.0)
+                                  ``rtl/fit_seq.sv`` -116           function ``on_edge``: +0 or 8.0
+                                  ``rtl/fit_seq.sv`` -472           ``on_window_edge`` over the slots below
+                                                                    ``kept_m``, and bit 7 of ``status_q``
+                                                                    loaded with it under code 0
+  ``edge_flag_bench.patch``       ``tb/tb_result_sink.sv`` -11      constants +0 and 8.0
+                                  ``tb/tb_result_sink.sv`` -160     bit 7 leaves the zero-field check; it
+                                                                    must be 0 with a code other than 0 and
+                                                                    equal the flag of the result's own
+                                                                    positions and count
+  ``edge_flag_cases.patch``       ``numeric/g0_exp.hex`` 2 hunks    3 results gain bit 7
+                                  ``numeric/g5_exp.hex`` 11 hunks   28 results gain bit 7
+                                  ``quarter/g0_exp.hex`` -68        1 result gains bit 7
+                                  ``workload/g0_exp.hex`` -68       1 result gains bit 7
+                                  ``numeric/groups.hex`` 2 hunks    group count 7 to 8, group 7's row
+                                  ``numeric/g7_*.hex``, new         group 7: x and y at +0 and 8.0 in each
+                                                                    slot (12 windows) and a stale edge value
+                                                                    beyond ``m`` (1 window)
+  ``edge_flag_model.patch``       ``model/fennel_model.py`` -24     ``FLAG_EDGE``
+                                  ``model/fennel_model.py`` -335    ``on_edge`` over the kept emitters
+                                  ``model/fennel_model.py`` -395    the flag set on a fitted result
+                                  ``model/gen_cases.py`` -45        the edge windows' table
+                                  ``model/gen_cases.py`` -149       ``edge_positions``
+                                  ``model/gen_cases.py`` -281       numeric group 7, with its assertions
+  ==============================  ================================  ==========================================
+
+Every changed expectation differs from the released one in header bit 39
+(status bit 7) alone. The patched generator, run in the copy, writes the
+case files of the patch again unchanged (``gen_cases.py --check``).
+
 ECO checks
 ----------
 
