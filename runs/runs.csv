@@ -21,3 +21,4 @@ r020,2026-12-23,8c2d963,signoff,32.8,0.0,8.0,0,0,17711
 r021,2026-12-23,8baf6d7,release,32.8,0.0,8.0,0,0,17711
 r022,2026-12-23,4734066,eco,32.8,0.0,8.0,0,0,17718
 r023,2026-12-23,136da61,signoff,32.8,0.0,8.0,0,0,17718
+r024,2026-12-23,09ce844,release,32.8,0.0,8.0,0,0,17718
