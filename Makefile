@@ -73,12 +73,17 @@ $(eval $(call layout_stage,final,$(BUILD_DIR)/eco/eco.odb $(BACKEND_INPUTS)))
 # The SRAMs have no layout in the kit, so their cells stay empty and signoff takes them as black boxes.
 STREAM_CELLS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/final.odb flow/stream.py
+# the GDS of a DEF, with the merge's log in the GDS's folder
+define stream_gds
 	klayout -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(STREAM_CELLS)" -rd empty='fake.*' \
-	    -rd def=$(BUILD_DIR)/final/final.def -rd out=$@ > $(BUILD_DIR)/final/stream.log 2>&1 \
-	    || { cat $(BUILD_DIR)/final/stream.log; exit 1; }
+	    -rd def=$(1) -rd out=$@ > $(dir $@)stream.log 2>&1 \
+	    || { cat $(dir $@)stream.log; exit 1; }
 	test -s $@
+endef
+
+$(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/final.odb flow/stream.py
+	$(call stream_gds,$(BUILD_DIR)/final/final.def)
 
 runs/layout.png: $(BUILD_DIR)/final/final.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD_DIR)/final/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
@@ -242,7 +247,7 @@ $(ECO_SYNTH): $(ECO_DIR)/synth/inputs.sha256
 # folder, apart from the base flow's stage named eco.
 ECO_REGISTER := u_fit_seq/status_q[7]$$_DFF_P_
 ECO_CONE := $(ECO_DIR)/cone/cone.tcl
-ECO_STAGE_INPUTS := flow/setup.tcl flow/backend.tcl flow/backend.mk flow/extract.tcl $(FUNC_SDC) constraints/shift.sdc \
+ECO_STAGE_INPUTS := flow/setup.tcl flow/backend.tcl flow/edge.tcl flow/backend.mk flow/extract.tcl $(FUNC_SDC) constraints/shift.sdc \
     $(wildcard $(FLOW_HOOKS)/*.tcl) $(COMMON_INPUTS)
 
 eco-cone: $(ECO_CONE)
@@ -271,11 +276,7 @@ $(eval $(call eco_stage,edge_insert,$(BUILD_DIR)/final/final.odb $(ECO_CONE),$(B
 $(eval $(call eco_stage,edge_final,$(ECO_DIR)/edge_insert/edge_insert.odb,$(ECO_DIR)/edge_insert/edge_insert.odb))
 
 $(ECO_LAYOUT)/final.gds: $(ECO_DIR)/edge_final/edge_final.odb flow/stream.py
-	klayout -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(STREAM_CELLS)" -rd empty='fake.*' \
-	    -rd def=$(ECO_LAYOUT)/final.def -rd out=$@ > $(ECO_LAYOUT)/stream.log 2>&1 \
-	    || { cat $(ECO_LAYOUT)/stream.log; exit 1; }
-	test -s $@
+	$(call stream_gds,$(ECO_LAYOUT)/final.def)
 
 # picture of release 1.3 with the ECO's cells marked, whole and around the cone
 eco-picture: runs/layout_eco.png

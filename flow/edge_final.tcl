@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/backend.tcl
+source flow/edge.tcl
 set ::clock_tree_built 1
 open_stage edge_insert
 run_hook routed_timing
@@ -8,7 +9,6 @@ clock_tree_wires
 set stage edge_final
 set folder $build_dir/$stage
 file mkdir $folder
-set block [ord::get_db_block]
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 proc func_figures {spef} {
@@ -35,33 +35,14 @@ set repaired 0
 # sites. The routes are then mended incrementally and the fill put back.
 if {[llength [misses $before]] > 0} {
     puts "repairing [misses $before]"
-    set start_status [dict create]
-    foreach inst [$block getInsts] {
-        dict set start_status [$inst getName] [$inst getPlacementStatus]
-    }
+    set start_status [placement_status]
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
     repair_hold $::env(ECO_HOLD_MARGIN)
-    foreach inst [$block getInsts] {
-        if {[dict exists $start_status [$inst getName]] && [$inst isPlaced]} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $start_status $name]} {
-            $inst setPlacementStatus [dict get $start_status $name]
-        }
-    }
-    check_placement
+    legalize_new_cells $start_status
     global_route -end_incremental
-    detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer [lindex [split $::env(ROUTE_SIGNAL_LAYERS) -] 0] \
-        -top_routing_layer [lindex [split $::env(ROUTE_SIGNAL_LAYERS) -] 1] -verbose 1
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
+    route_and_fill $folder/drc.rpt
     set repaired 1
 }
 

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/backend.tcl
+source flow/edge.tcl
 set ::clock_tree_built 1
 read_db $::env(ECO_START)
 read_constraints
@@ -14,12 +15,7 @@ set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(CLOCK_LAYER
 source $::env(ECO_CONE)
 
 # start state
-# Every placed cell is recorded with its status, so that only the new cells can move and the start cells
-# get their status back afterwards.
-set start_status [dict create]
-foreach inst [$block getInsts] {
-    dict set start_status [$inst getName] [$inst getPlacementStatus]
-}
+set start_status [placement_status]
 remove_fillers
 global_route -start_incremental
 
@@ -144,19 +140,7 @@ while {[llength $pending] > 0} {
     }
     set pending $waiting
 }
-foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]] && [$inst isPlaced]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_status $name]} {
-        $inst setPlacementStatus [dict get $start_status $name]
-    }
-}
-check_placement
+legalize_new_cells $start_status
 
 # routing
 # The nets that gained pins lose their wires, so that they are routed again with the new loads.
@@ -167,11 +151,7 @@ foreach net $touched {
     }
 }
 global_route -end_incremental -congestion_report_file $folder/congestion.rpt
-detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer [lindex [split $::env(ROUTE_SIGNAL_LAYERS) -] 0] \
-    -top_routing_layer [lindex [split $::env(ROUTE_SIGNAL_LAYERS) -] 1] -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+route_and_fill $folder/drc.rpt
 save_stage $stage
 
 # figures on fresh parasitics
