@@ -136,9 +136,11 @@ def main():
     internal = {}
     for index, name in enumerate(cells):
         master, pins = instances[name]
-        for pin, net in pins.items():
-            if directions[master][pin] == "OUTPUT":
-                internal[net] = f"{args.prefix}net_{index}"
+        outputs = [pin for pin in pins if directions[master][pin] == "OUTPUT"]
+        for pin in outputs:
+            # a cell with two outputs (a full adder's CON and SN) names each net by its pin
+            suffix = f"_{pin}" if len(outputs) > 1 else ""
+            internal[pins[pin]] = f"{args.prefix}net_{index}{suffix}"
     with open(args.tcl, "w") as tcl:
         tcl.write(f"set cone_register {{{args.register}}}\n")
         tcl.write(f"set cone_root_net {internal.get(root, '')}\n")
