@@ -24,6 +24,7 @@ STATUS_LENGTH_RESET = 0x09
 FLAG_TRIAL_DROPPED = 0x10
 FLAG_TRIAL_FAILED = 0x20
 FLAG_LIMIT = 0x40
+FLAG_EDGE = 0x80
 
 
 # gaussian table
@@ -335,6 +336,11 @@ def _fit(pixels, par, m, table, limit, cfg):
     return fit
 
 
+def on_edge(par, m):
+    # an x or y that the position clamp holds at +0 or 8.0
+    return any(par[p] in (ZERO, EIGHT) for e in range(m) for p in (1 + 3 * e, 2 + 3 * e))
+
+
 def _record(tag, status, count, iterations, bg, ll, par=None):
     record = {"tag": tag, "status": status, "count": count, "iterations": min(iterations, 255),
               "bg": bg, "ll": ll, "x": [], "y": [], "intensity": []}
@@ -395,6 +401,8 @@ def fit_window(raw_pixels, tag, cfg, table, tag_valid=True):
     kept["outcome"] = "kept"
     if not kept["converged"]:
         flags |= FLAG_LIMIT
+    if on_edge(kept["par"], kept["m"]):
+        flags |= FLAG_EDGE
     record = _record(tag, flags, kept["m"], iterations, kept["par"][0], kept["ll"], kept["par"])
     record["fits"] = fits
     return record
