@@ -61,7 +61,7 @@ endef
 $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,scan,$(BUILD_DIR)/floorplan/floorplan.odb))
 $(eval $(call layout_stage,pdn,$(BUILD_DIR)/scan/scan.odb))
-$(eval $(call layout_stage,place,$(BUILD_DIR)/pdn/pdn.odb))
+$(eval $(call layout_stage,place,$(BUILD_DIR)/pdn/pdn.odb flow/backend.mk flow/spares.tcl))
 BACKEND_INPUTS := flow/backend.mk flow/backend.tcl flow/extract.tcl
 $(eval $(call layout_stage,stitch,$(BUILD_DIR)/place/place.odb $(BACKEND_INPUTS)))
 $(eval $(call layout_stage,cts,$(BUILD_DIR)/stitch/stitch.odb $(BACKEND_INPUTS) constraints/shift.sdc))

@@ -1,6 +1,19 @@
 # scan
 export SCAN_RING_CHAIN := 7
 
+# spares
+# A group holds the kinds that a change of some forty gates needs, taken from the synthesized netlist's
+# histogram, with two buffers, two delay cells, two scan flops and its own ties. The grid's points that
+# fall on a macro are dropped, which leaves 35 groups, about 1% of the placed cells (doc/spec.rst).
+export SPARE_CELLS := inv:INVx1 inv:INVx1 nand2:NAND2x1 nand2:NAND2x1 nor2:NOR2x1 nor2:NOR2x1 \
+    aoi21:AOI21x1 oai21:OAI21x1 aoi22:AOI22x1 xor2:XOR2x2 xnor2:XNOR2x2 and3:AND3x1 and4:AND4x1 and5:AND5x1 \
+    ao21:AO21x1 ao32:AO32x1 ao222:AO222x2 ao332:AO332x1 oa222:OA222x2 oa332:OA332x1 \
+    buf:BUFx4 buf:BUFx4 hold:HB1xp67 hold:HB2xp67 flop:SDFHx1 flop:SDFHx1 tielo:TIELOx1 tiehi:TIEHIx1
+export SPARE_GROUP_ROWS := 4
+export SPARE_COLUMNS := 8
+export SPARE_ROWS := 6
+export SPARE_RING_GROUPS := 2
+
 # clock tree
 # Every gate output is a root of its own, and most of them drive a few fF, so the roots and the trees under the
 # gates take the small buffers. The SRAM clock pins keep a large buffer each.

@@ -16,6 +16,7 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+source flow/spares.tcl
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
@@ -127,7 +128,9 @@ foreach inst [$block getInsts] {
     }
     set name [string map {\\ ""} [$inst getName]]
     set unit [lindex [split $name /] 0]
-    if {$unit eq $name} {
+    if {[string match spare_* $name]} {
+        set unit spares
+    } elseif {$unit eq $name} {
         set unit "top and repair"
     }
     dict incr units $unit
