@@ -5,18 +5,13 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: eco-source eco-synth eco-cone eco-layout eco-picture synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-sdc unit bench gate-monitor picture clean FORCE
+.PHONY: eco-synth eco-cone eco-layout eco-picture synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-sdc unit bench gate-monitor picture clean FORCE
 
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-
-# release 1.3 is release 1.2's layout with the edge flag ECO
-ECO_DESIGN := $(DESIGN)_eco
-ECO_DIR := build/$(ECO_DESIGN)
-ECO_LAYOUT := $(ECO_DIR)/final
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD_DIR)/pdn/pdn.odb
@@ -91,11 +86,9 @@ runs/layout.png: $(BUILD_DIR)/final/final.odb flow/picture.tcl
 
 # sign-off of the final layout
 # One layout serves both grades. Each grade's configuration names its design file, whose first clock sets
-# the period of the bench and of the power runs. Release 1.3 signs off the ECO'd layout in both grades, after
-# release 1.2's final DEF and netlist are shown equal to those that it was signed off with.
+# the period of the bench and of the power runs.
 GRADES := fennel_lfe fennel_lfe_1000
-ECO_GRADES := $(ECO_DESIGN) $(ECO_DESIGN)_1000
-SIGNOFF_GRADES ?= $(ECO_GRADES)
+SIGNOFF_GRADES ?= $(GRADES)
 # the design file that a grade's configuration names, for a shell loop over $$grade
 GRADE_DESIGN = sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$$grade.toml
 # standard-cell energy over the workload's window: release 1.1 drew 1,771 nJ, and either grade may take 10% more
@@ -103,18 +96,15 @@ MAX_ENERGY_NJ := 1948
 # SIGNOFF_FLAGS passes --record after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 # The own checks judge CHECK_LAYOUT, a folder with one netlist (.v), one DEF and one slow SPEF. Its netlist
-# must equal CHECK_GOLDEN, or with no golden, the RTL of the first design file once the scan chains are cut,
-# and the released bench must then fail on it exactly where the edge flag is set.
+# must equal CHECK_GOLDEN, or with no golden, the RTL of the first design file once the scan chains are cut.
 # Each NAME=FILE of CHECK_DESIGNS gives a design file and the name of its outputs, and the first also gives
-# the RTL of the four-state run. The defaults are the ECO'd layout and the ECO grades' design files; release
-# 1.2's are CHECK_LAYOUT=$(BUILD_DIR)/final, CHECK_GOLDEN=$(BUILD_DIR)/place/place.v and SIGNOFF_GRADES="$(GRADES)".
-CHECK_LAYOUT ?= $(ECO_LAYOUT)
+# the RTL of the four-state run.
+CHECK_LAYOUT ?= $(BUILD_DIR)/final
 CHECK_GOLDEN ?=
 CHECK_DESIGNS ?= $(foreach grade,$(SIGNOFF_GRADES),$(grade)=$(shell grade=$(grade); $(GRADE_DESIGN)))
 # Every check runs, and the target fails afterwards if any of them failed.
-signoff: $(BUILD_DIR)/final/final.gds runs/layout.png $(ECO_LAYOUT)/final.gds runs/layout_eco.png
+signoff: $(BUILD_DIR)/final/final.gds runs/layout.png
 	status=0; \
-	sha256sum -c eco/release_1.2.sha256 || { echo "FAIL release 1.2's final layout was not rebuilt unchanged"; status=1; }; \
 	for grade in $(SIGNOFF_GRADES); do \
 	    signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-$$grade || status=1; \
 	done; \
@@ -126,6 +116,7 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png $(ECO_LAYOUT)/final.gds ru
 	done; \
 	echo "own checks of $${layout[*]}"; \
 	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan/floorplan.def --placed $${layout[1]} || status=1; \
+	python3 scripts/check_spares.py $${layout[1]} --table $(BUILD_DIR)/spares.tsv || status=1; \
 	python3 scripts/check_gating.py $${layout[0]} || status=1; \
 	python3 scripts/check_vt.py $${layout[0]} || status=1; \
 	first=$(firstword $(CHECK_DESIGNS)); DESIGN_FILE=$${first#*=} tools/xstate.sh || status=1; \
@@ -135,8 +126,7 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png $(ECO_LAYOUT)/final.gds ru
 	    $(call LAYOUT_EQUIVALENCE,$(CHECK_GOLDEN),$${layout[0]},$$work) || status=1; \
 	else \
 	    mkdir -p $$work && python3 scripts/scan_cut.py $${layout[0]} $$work/final_cut.v \
-	        && DESIGN_FILE=$${first#*=} BUILD_DIR=$(ECO_DIR) $(call EQUIVALENCE,$$work/final_cut.v,$$work) || status=1; \
-	    DESIGN_FILE=$${first#*=} tests/checks/released_bench.sh netlist $${layout[0]} || status=1; \
+	        && DESIGN_FILE=$${first#*=} $(call EQUIVALENCE,$$work/final_cut.v,$$work) || status=1; \
 	fi; \
 	for entry in $(CHECK_DESIGNS); do \
 	    name=$$(basename $${entry%%=*} .json); \
@@ -151,23 +141,22 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png $(ECO_LAYOUT)/final.gds ru
 	exit $$status
 
 # hand-off views
-# Release 1.3's views come from the ECO'd layout. Each grade gets the full set in a folder of its own, from
-# the one layout and the grade's period. Each corner's Liberty is written in a session of its own, because
+# Each grade gets the full set in a folder of its own, from the one layout and the grade's period. Each corner's Liberty is written in a session of its own, because
 # with several corners loaded the timing model takes the slow clock-to-output at every corner. The kit has
 # one set of extraction rules, so the three corners' SPEF files are equal in content.
 VIEWS_ROOT := build/views
-VIEWS_DIR ?= $(VIEWS_ROOT)/$(ECO_DESIGN)_1000
+VIEWS_DIR ?= $(VIEWS_ROOT)/$(DESIGN)_1000
 VIEW_CORNERS := slow typical fast
 # outline, pins and macro placement of release 1.1, which every release keeps
 OUTLINE := flow/outline.tsv
-views: $(ECO_LAYOUT)/final.gds
+views: $(BUILD_DIR)/final/final.gds
 	rm -rf $(VIEWS_ROOT)
-	for grade in $(ECO_GRADES); do \
+	for grade in $(GRADES); do \
 	    design=$$($(GRADE_DESIGN)); \
 	    period=$$(python3 -c 'import json, sys; print(round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"]))' "$$design"); \
 	    echo "views of $$grade at $$period ps"; \
-	    $(MAKE) --no-print-directory grade-views VIEWS_DIR=$(VIEWS_ROOT)/$$grade CORE_PERIOD_PS=$$period BUILD_DIR=$(ECO_DIR); \
-	    python3 scripts/check_lef.py --lef $(VIEWS_ROOT)/$$grade/$(DESIGN).lef --def $(ECO_LAYOUT)/final.def \
+	    $(MAKE) --no-print-directory grade-views VIEWS_DIR=$(VIEWS_ROOT)/$$grade CORE_PERIOD_PS=$$period; \
+	    python3 scripts/check_lef.py --lef $(VIEWS_ROOT)/$$grade/$(DESIGN).lef --def $(BUILD_DIR)/final/final.def \
 	        --reference $(OUTLINE); \
 	done
 
@@ -204,37 +193,29 @@ check-sdc:
 	python3 scripts/check_sdc.py $(CHECK_SDC) --netlist $(VIEWS_DIR)/$(DESIGN).v \
 	    --liberty "$(SLOW_LIBS) $(MACRO_LIBS)" --work $(CHECK_SDC_WORK)
 
-# edge flag ECO
-# The released rtl/, tb/, tests/cases/ and model/ stay as they are. The ECO's sources are a copy under
-# build/, with the patches of eco/ applied in this order.
-ECO_SOURCE := $(ECO_DIR)/source
-ECO_PATCHES := eco/edge_flag_rtl.patch $(filter-out eco/edge_flag_rtl.patch,$(sort $(wildcard eco/*.patch)))
-ECO_COPIED := rtl tb tests/cases tests/models model
-
-eco-source: $(ECO_SOURCE)/applied
-
-$(ECO_DIR)/source.sha256: FORCE
-	$(call stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort))
-
-$(ECO_SOURCE)/applied: $(ECO_DIR)/source.sha256
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl tb model $(ECO_SOURCE)/
-	cp -r tests/cases tests/models $(ECO_SOURCE)/tests/
-	for patch in $(ECO_PATCHES); do \
-	    echo "applying $$patch"; \
-	    patch -p1 -d $(ECO_SOURCE) --forward --batch --no-backup-if-mismatch < $$patch; \
-	done
-	! find $(ECO_SOURCE) -name '*.rej' -o -name '*.orig' | grep .
-	printf '%s\n' $(ECO_PATCHES) > $@
-
-# the patched RTL through the unchanged synthesis script, which gives the cone that the ECO copies
+# functional ECO
+# A change to the RTL reaches the routed layout as the fan-in cone of one register. ECO_SOURCE holds the
+# changed RTL with the paths of the design file, ECO_REGISTER names the register as synthesis names it, and
+# the new cells and nets take ECO_PREFIX. The changed RTL goes through the unchanged synthesis script, the
+# cone is taken from its netlist, and the stages copy it into the final database in their own folder.
+ECO_NAME ?= change
+ECO_DIR := build/$(DESIGN)_$(ECO_NAME)
+ECO_SOURCE ?= $(ECO_DIR)/source
+ECO_REGISTER ?=
+ECO_PREFIX ?= $(ECO_NAME)_
+ECO_LAYOUT := $(ECO_DIR)/final
 ECO_SYNTH := $(ECO_DIR)/synth/synth.v
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_CONE := $(ECO_DIR)/cone/cone.tcl
+ECO_STAGE_INPUTS := flow/setup.tcl flow/backend.tcl flow/cone.tcl flow/backend.mk flow/extract.tcl $(FUNC_SDC) constraints/shift.sdc \
+    $(wildcard $(FLOW_HOOKS)/*.tcl) $(COMMON_INPUTS)
 
 eco-synth: $(ECO_SYNTH)
+eco-cone: $(ECO_CONE)
+eco-layout: $(ECO_LAYOUT)/final.gds
 
-$(ECO_DIR)/synth/inputs.sha256: $(ECO_SOURCE)/applied FORCE
+$(ECO_DIR)/synth/inputs.sha256: FORCE
+	@test -n "$(ECO_REGISTER)" || { echo "ECO_REGISTER is not set"; exit 1; }
 	$(call stamp,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(COMMON_INPUTS))
 
 $(ECO_SYNTH): $(ECO_DIR)/synth/inputs.sha256
@@ -242,23 +223,12 @@ $(ECO_SYNTH): $(ECO_DIR)/synth/inputs.sha256
 	$(call SYNTHESIS,$(ECO_DIR)/synth,$(FUNC_SDC),$(ECO_RTL_FILES))
 	test -s $@
 
-# ECO stages
-# They start from release 1.2's routed database after the shift-mode hold repair, and work in their own
-# folder, apart from the base flow's stage named eco.
-ECO_REGISTER := u_fit_seq/status_q[7]$$_DFF_P_
-ECO_CONE := $(ECO_DIR)/cone/cone.tcl
-ECO_STAGE_INPUTS := flow/setup.tcl flow/backend.tcl flow/edge.tcl flow/backend.mk flow/extract.tcl $(FUNC_SDC) constraints/shift.sdc \
-    $(wildcard $(FLOW_HOOKS)/*.tcl) $(COMMON_INPUTS)
-
-eco-cone: $(ECO_CONE)
-eco-layout: $(ECO_LAYOUT)/final.gds
-
 $(ECO_DIR)/cone/inputs.sha256: $(ECO_SYNTH) FORCE
 	$(call stamp,$(ECO_SYNTH) scripts/eco_cone.py flow/settings.mk)
 
 $(ECO_CONE): $(ECO_DIR)/cone/inputs.sha256
-	python3 scripts/eco_cone.py --netlist $(ECO_SYNTH) --register '$(ECO_REGISTER)' --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	    --tcl $@ --report $(ECO_DIR)/cone/cone.txt
+	python3 scripts/eco_cone.py --netlist $(ECO_SYNTH) --register '$(ECO_REGISTER)' --prefix $(ECO_PREFIX) \
+	    --lef $(CELL_LEFS) $(MACRO_LEFS) --tcl $@ --report $(ECO_DIR)/cone/cone.txt
 
 define eco_stage
 $(ECO_DIR)/$(1)/inputs.sha256: $(2) FORCE
@@ -266,24 +236,24 @@ $(ECO_DIR)/$(1)/inputs.sha256: $(2) FORCE
 
 $(ECO_DIR)/$(1)/$(1).odb: $(ECO_DIR)/$(1)/inputs.sha256
 	rm -f $$@
-	BUILD_DIR=$(ECO_DIR) ECO_START=$(3) ECO_CONE=$(ECO_CONE) ECO_LAYOUT=$(ECO_LAYOUT) \
+	BUILD_DIR=$(ECO_DIR) ECO_START=$(3) ECO_CONE=$(ECO_CONE) ECO_LAYOUT=$(ECO_LAYOUT) ECO_PREFIX=$(ECO_PREFIX) \
 	    $$(call ROUTER,flow/$(1).tcl,$(ECO_DIR)/$(1)/$(1).log) > /dev/null
 	flow/check_log.sh $(ECO_DIR)/$(1)/$(1).log
 	test -s $$@
 endef
 
-$(eval $(call eco_stage,edge_insert,$(BUILD_DIR)/final/final.odb $(ECO_CONE),$(BUILD_DIR)/final/final.odb))
-$(eval $(call eco_stage,edge_final,$(ECO_DIR)/edge_insert/edge_insert.odb,$(ECO_DIR)/edge_insert/edge_insert.odb))
+$(eval $(call eco_stage,cone_insert,$(BUILD_DIR)/final/final.odb $(ECO_CONE),$(BUILD_DIR)/final/final.odb))
+$(eval $(call eco_stage,cone_final,$(ECO_DIR)/cone_insert/cone_insert.odb,$(ECO_DIR)/cone_insert/cone_insert.odb))
 
-$(ECO_LAYOUT)/final.gds: $(ECO_DIR)/edge_final/edge_final.odb flow/stream.py
+$(ECO_LAYOUT)/final.gds: $(ECO_DIR)/cone_final/cone_final.odb flow/stream.py
 	$(call stream_gds,$(ECO_LAYOUT)/final.def)
 
-# picture of release 1.3 with the ECO's cells marked, whole and around the cone
-eco-picture: runs/layout_eco.png
+# picture of the changed layout with the new cells marked, whole and around the cone
+eco-picture: $(ECO_DIR)/layout.png
 
-runs/layout_eco.png: $(ECO_LAYOUT)/final.gds scripts/eco_picture.py
-	python3 scripts/eco_picture.py --gds $(ECO_LAYOUT)/final.gds --def $(ECO_LAYOUT)/final.def --cells edge_flag_ \
-	    --out $@ --detail runs/layout_eco_cone.png
+$(ECO_DIR)/layout.png: $(ECO_LAYOUT)/final.gds scripts/eco_picture.py
+	python3 scripts/eco_picture.py --gds $(ECO_LAYOUT)/final.gds --def $(ECO_LAYOUT)/final.def --cells $(ECO_PREFIX) \
+	    --out $@ --detail $(ECO_DIR)/layout_cone.png
 
 # checks
 early: $(BUILD_DIR)/place/place.odb
@@ -314,16 +284,13 @@ check-floorplan: $(BUILD_DIR)/place/place.odb
 unit:
 	tests/unit/run.sh
 
-# Coverage and mutants run on the ECO configuration, the only one whose RTL and bench can still change, and
-# do not depend on the period, so the faster grade runs its bench alone. The released bench still runs on the
-# released RTL.
-bench: eco-source
-	signoff run signoff/$(ECO_DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
-	signoff run signoff/$(ECO_DESIGN)_1000.toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench-1000
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-bench-released
+# Coverage and mutants do not depend on the period, so the faster grade runs its bench alone.
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants,faults --out build/signoff-bench
+	signoff run signoff/$(DESIGN)_1000.toml -j $(THREADS) --only lock,design,bench,faults --out build/signoff-bench-1000
 
-gate-monitor: eco-source
-	DESIGN_FILE=design_eco.json tests/checks/gate_monitor.sh
+gate-monitor:
+	tests/checks/gate_monitor.sh
 
 ci: bench gate-monitor place equivalence early check-floorplan
 

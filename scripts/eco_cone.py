@@ -74,7 +74,7 @@ def main():
     parser.add_argument("--register", required=True, help="instance name of the register")
     parser.add_argument("--pin", default="D")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--prefix", default="edge_flag_")
+    parser.add_argument("--prefix", required=True, help="name prefix of the new cells and nets")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()

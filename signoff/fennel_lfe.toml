@@ -67,3 +67,15 @@ reason = "request and answer words held still while the request or acknowledge p
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# The edge flag's compare and its kept_m mask, damaged in the copy's fit_seq. Each build fails when its
+# pattern is missing, so that no fault runs on an undamaged copy.
+[[fault]]
+name = "edge_high_compare_dropped"
+build = '''grep -q 'value == FP_ZERO || value == EDGE_HIGH;' rtl/fit_seq.sv && sed -i 's/value == FP_ZERO || value == EDGE_HIGH;/value == FP_ZERO;/' rtl/fit_seq.sv'''
+fails = "bench"
+
+[[fault]]
+name = "edge_mask_dropped"
+build = '''grep -q 'if (e < kept_m && (on_edge' rtl/fit_seq.sv && sed -i 's/if (e < kept_m && (on_edge/if ((on_edge/' rtl/fit_seq.sv'''
+fails = "bench"

@@ -8,7 +8,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/checks/views
 # the 1,000 MHz grade's views of release 1.3, which make views writes
-views=${VIEWS:-$root/build/views/fennel_lfe_eco_1000}
+views=${VIEWS:-$root/build/views/fennel_lfe_1000}
 design=fennel_lfe
 cd "$root"
 wrong=0
@@ -92,7 +92,7 @@ if match:
 open(sys.argv[2], "w").write(text if match else "")
 PYTHON
 expect_failure lef_moved_pin "^FAIL outline and pins: .*m_axis_tdata\[5\]" \
-  python3 scripts/check_lef.py --lef "$out/moved_pin.lef" --def "$root/build/fennel_lfe_eco/final/final.def" \
+  python3 scripts/check_lef.py --lef "$out/moved_pin.lef" --def "$root/build/fennel_lfe/final/final.def" \
   --reference flow/outline.tsv
 
 exit $wrong

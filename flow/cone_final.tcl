@@ -1,12 +1,12 @@
 source flow/setup.tcl
 source flow/backend.tcl
-source flow/edge.tcl
+source flow/cone.tcl
 set ::clock_tree_built 1
-open_stage edge_insert
+open_stage cone_insert
 run_hook routed_timing
 clock_tree_wires
 
-set stage edge_final
+set stage cone_final
 set folder $build_dir/$stage
 file mkdir $folder
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -27,7 +27,7 @@ proc misses {figures} {
 }
 
 # timing after the insertion
-set before [func_figures $build_dir/edge_insert/edge_insert.spef]
+set before [func_figures $build_dir/cone_insert/cone_insert.spef]
 set repaired 0
 
 # repair
@@ -58,8 +58,8 @@ set after [func_figures $layout/final.slow.spef]
 
 # reports
 timing_reports $stage
-report_to $stage edge_setup {report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells edge_flag_*]] -group_path_count 10 -digits 1}
-report_to $stage edge_hold {report_checks -path_delay min -corner fast -through [get_pins -of_objects [get_cells edge_flag_*]] -group_path_count 10 -digits 1}
+report_to $stage cone_setup {report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells $::env(ECO_PREFIX)*]] -group_path_count 10 -digits 1}
+report_to $stage cone_hold {report_checks -path_delay min -corner fast -through [get_pins -of_objects [get_cells $::env(ECO_PREFIX)*]] -group_path_count 10 -digits 1}
 report_to $stage placement {check_placement -verbose}
 set figures [dict create repaired $repaired]
 dict for {key value} $before {

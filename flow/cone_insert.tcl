@@ -1,13 +1,13 @@
 source flow/setup.tcl
 source flow/backend.tcl
-source flow/edge.tcl
+source flow/cone.tcl
 set ::clock_tree_built 1
 read_db $::env(ECO_START)
 read_constraints
 run_hook routed_timing
 clock_tree_wires
 
-set stage edge_insert
+set stage cone_insert
 set folder $build_dir/$stage
 file mkdir $folder
 set block [ord::get_db_block]
@@ -71,8 +71,9 @@ foreach entry $cone_cells {
 }
 global_connect
 
-# flag register
-# Release 1.2 holds the register's input low with a tie cell, which is dead once the cone drives it.
+# changed register
+# The step takes a register whose input was held by a tie cell alone, which is dead once the cone drives it.
+# A register with logic of its own ahead of it needs that logic swept first, which this step does not do.
 set register [$block findInst $cone_register]
 if {$register eq "NULL"} {
     fail "no register $cone_register in the layout"
@@ -157,8 +158,8 @@ save_stage $stage
 # figures on fresh parasitics
 extract_routed $folder/$stage.def $folder/$stage.spef
 read_parasitics $folder/$stage.spef
-report_to $stage setup {report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells edge_flag_*]] -group_path_count 10 -digits 1}
-report_to $stage hold {report_checks -path_delay min -corner fast -through [get_pins -of_objects [get_cells edge_flag_*]] -group_path_count 10 -digits 1}
+report_to $stage setup {report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells $::env(ECO_PREFIX)*]] -group_path_count 10 -digits 1}
+report_to $stage hold {report_checks -path_delay min -corner fast -through [get_pins -of_objects [get_cells $::env(ECO_PREFIX)*]] -group_path_count 10 -digits 1}
 set figures [timing_figures]
 dict set figures cone_cells [llength $new_insts]
 dict set figures boundary_nets [llength $touched]
