@@ -49,16 +49,20 @@ class Script:
         rng = self.rng
         n = 1 + 3 * m
         scenario = self.scenario
-        fail = rng.random() < scenario["fail"]
-        dropped = rng.random() < scenario["drop"]
+        fail = rng.random() < scenario["fail"] or m in scenario.get("fail_at", ())
+        dropped = rng.random() < scenario["drop"] or m in scenario.get("drop_at", ())
         converged = rng.random() < scenario["converge"]
         par_out = [number(rng, -1, 3) for _ in range(n)]
         for e in range(m):
             par_out[1 + 3 * e] = fp32.from_float(rng.uniform(0.0, 8.0))
             par_out[2 + 3 * e] = fp32.from_float(rng.uniform(0.0, 8.0))
+        for index, value in scenario.get("positions", {}).items():
+            if index < n:
+                par_out[index] = value
         ll = rng.getrandbits(32)
         self.events.append({"kind": KIND_SOLVE, "ll_only": 0, "m": m, "par": list(par), "fail": fail,
                             "dropped": dropped, "converged": converged, "ll": ll, "par_out": par_out,
+                            "echo": int(scenario.get("echo", False)),
                             "floor": floor, "bg_min": bg_min, "tol": tol})
         if fail:
             return list(par), True, False, False, ll
@@ -69,7 +73,9 @@ class Script:
         pass_event = self.events[-1]
         threshold = self.scenario["threshold"]
         choice = rng.random()
-        if choice < 0.06:
+        if "ll_step" in self.scenario:
+            ll = fp32.add(self.last_ll, fp32.from_float(self.scenario["ll_step"][pass_event["m"]]))
+        elif choice < 0.06:
             ll = fp32.QNAN
         elif choice < 0.1:
             ll = rng.choice([0x7F800000, 0xFF800000])
@@ -86,7 +92,7 @@ class Script:
         self.events.append({"kind": KIND_SOLVE, "ll_only": 1, "m": pass_event["m"], "par": pass_event["par"],
                             "fail": rng.random() < 0.5, "dropped": rng.random() < 0.5,
                             "converged": rng.random() < 0.5, "ll": ll,
-                            "par_out": [rng.getrandbits(32) for _ in range(10)],
+                            "par_out": [rng.getrandbits(32) for _ in range(10)], "echo": 0,
                             "floor": None, "bg_min": None, "tol": None})
         return ll
 
@@ -149,6 +155,70 @@ DIRECTED = [
 ]
 
 
+# edge flag windows, appended after the random ones
+NEAR_EDGE = [0x80000000, 0x40FFFFFF, 0x41000001, 0x00000001, 0xC1000000]
+
+
+def edge_window(max_em, positions, edge, count, ll_step=(16.0, 16.0, 16.0), **scenario):
+    base = {"fault": 0.0, "fail": 0.0, "drop": 0.0, "converge": 1.0}
+    base.update(scenario)
+    base["positions"] = positions
+    base["ll_step"] = dict(zip((1, 2, 3), ll_step))
+    cfg = {"limit": [4, 4, 4], "max_em": max_em, "threshold": 0x00000000}
+    return {"cfg": cfg, "scenario": base, "edge": edge, "count": count, "stale": None}
+
+
+def edge_windows():
+    windows = []
+
+    # +0 or 8.0 in the last kept slot; after slots 1 and 2 the next window keeps fewer emitters, and its solver
+    # passes the previous window's positions through beyond n, so that kept_par holds the edge value past the count
+    for slot in range(3):
+        for axis in range(2):
+            for value in (fennel_model.ZERO, fennel_model.EIGHT):
+                index = 1 + 3 * slot + axis
+                windows.append(edge_window(slot + 1, {index: value}, True, slot + 1))
+                if slot == 0:
+                    continue
+                if slot == 1 and axis == 0:
+                    stale = edge_window(2, {}, False, 1, ll_step=(16.0, -16.0, 16.0), echo=True)
+                elif slot == 1:
+                    stale = edge_window(1, {}, False, 1, echo=True)
+                else:
+                    stale = edge_window(1 + axis, {}, False, 1 + axis, echo=True)
+                stale["stale"] = (slot, axis, value)
+                windows.append(stale)
+
+    # with the limit, trial failed and trial dropped flags, and kept after a rejected third emitter
+    windows.append(edge_window(1, {1: fennel_model.EIGHT}, True, 1, converge=0.0))
+    windows.append(edge_window(2, {2: fennel_model.ZERO}, True, 1, fail_at=(2,)))
+    windows.append(edge_window(2, {1: fennel_model.ZERO}, True, 1, drop_at=(2,)))
+    windows.append(edge_window(3, {5: fennel_model.EIGHT}, True, 2, ll_step=(16.0, 16.0, -16.0)))
+
+    # edge values only in a trial that is not kept, or in a first fit that drops
+    windows.append(edge_window(2, {4: fennel_model.EIGHT}, False, 1, ll_step=(16.0, -16.0, 16.0)))
+    windows.append(edge_window(2, {5: fennel_model.ZERO}, False, 1, drop_at=(2,)))
+    windows.append(edge_window(1, {1: fennel_model.EIGHT}, False, 0, drop_at=(1,)))
+
+    # near misses in every kept slot
+    for value in NEAR_EDGE:
+        for slot in range(3):
+            for axis in range(2):
+                windows.append(edge_window(3, {1 + 3 * slot + axis: value}, False, 3))
+    return windows
+
+
+def check_edge_window(spec, record, previous):
+    flagged = bool(record["status"] & fennel_model.FLAG_EDGE)
+    if flagged != spec["edge"] or record["count"] != spec["count"]:
+        raise SystemExit(f"edge window {spec} gave status {record['status']:02x} count {record['count']}")
+    if spec["stale"]:
+        slot, axis, value = spec["stale"]
+        held = previous["x" if axis == 0 else "y"]
+        if previous["count"] <= slot or held[slot] != value:
+            raise SystemExit(f"edge window {spec} does not follow a window with {value:08x} in slot {slot}")
+
+
 def words(values, count=10):
     values = list(values) + [0] * (count - len(values))
     return " ".join(f"{value & 0xFFFFFFFF:08x}" for value in values)
@@ -165,7 +235,12 @@ def main():
     rng = random.Random(args.seed)
     lines = []
     stats = {"status": {}, "passes": 0, "solves": 0}
-    for index in range(args.windows):
+    directed_edge = edge_windows()
+    windows = args.windows + len(directed_edge)
+    record = None
+    for index in range(windows):
+        previous = record
+        spec = directed_edge[index - args.windows] if index >= args.windows else None
         cfg = random_config(rng)
         tag = rng.getrandbits(32)
         raw = random_pixels(rng)
@@ -179,12 +254,20 @@ def main():
             scenario["threshold"] = cfg["threshold"]
             error = False
             tag_valid = True
+        if spec:
+            cfg.update(spec["cfg"])
+            scenario.update(spec["scenario"])
+            scenario["threshold"] = cfg["threshold"]
+            error = False
+            tag_valid = True
         script = Script(rng, scenario)
         fennel_model.pixel_pass = script.pixel_pass
         fennel_model.accumulate = script.accumulate
         fennel_model.solve = script.solve
         fennel_model.log_likelihood = script.log_likelihood
         record = fennel_model.fit_window(None if error else raw, tag, cfg, None, tag_valid)
+        if spec:
+            check_edge_window(spec, record, previous)
 
         lines.append(f"{KIND_WINDOW} {tag:08x} {int(error)} {int(tag_valid)} {total:08x} {border:08x} {peak:02x} "
                      f"{cfg['limit'][0]:02x} {cfg['limit'][1]:02x} {cfg['limit'][2]:02x} {cfg['max_em']:x} "
@@ -199,7 +282,7 @@ def main():
                 stats["solves"] += 1
                 lines.append(f"{KIND_SOLVE} {event['ll_only']:x} {event['m']:x} {words(event['par'][:n])} "
                              f"{int(event['fail'])} {int(event['dropped'])} {int(event['converged'])} "
-                             f"{event['ll']:08x} {words(event['par_out'])}")
+                             f"{event['ll']:08x} {words(event['par_out'])} {event['echo']}")
         emitters = []
         for e in range(3):
             if e < record["count"]:
@@ -210,17 +293,22 @@ def main():
         if args.corrupt == index:
             bg ^= 1
         lines.append(f"{KIND_RECORD} {record['tag']:08x} {record['status']:02x} {record['count']:x} "
-                     f"{record['iterations']:02x} {bg:08x} {record['ll']:08x} {words(emitters, 9)}")
+                     f"{record['iterations']:02x} {bg:08x} {record['ll']:08x} {words(emitters, 9)} "
+                     f"{int(bool(spec and spec['stale']))}")
         stats["status"][record["status"]] = stats["status"].get(record["status"], 0) + 1
         stats["saturated"] = stats.get("saturated", 0) + int(record["iterations"] == 255)
+        if spec:
+            stats["edge"] = stats.get("edge", 0) + 1
+            stats["stale"] = stats.get("stale", 0) + int(bool(spec["stale"]))
 
     with open(args.output, "w") as out:
-        out.write(f"{args.windows}\n")
+        out.write(f"{windows}\n")
         out.write("\n".join(lines) + "\n")
     summary = ", ".join(f"{code:02x}: {count}" for code, count in sorted(stats["status"].items()))
     print(f"statuses {summary}; passes {stats['passes']}; solves {stats['solves']}; "
-          f"saturated {stats['saturated']}", file=sys.stderr)
-    print(args.windows)
+          f"saturated {stats['saturated']}; edge flag windows {stats['edge']}, stale {stats['stale']}",
+          file=sys.stderr)
+    print(windows)
 
 
 if __name__ == "__main__":

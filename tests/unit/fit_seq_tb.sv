@@ -132,6 +132,7 @@ module fit_seq_tb;
     logic             converged;
     logic [31:0]      ll;
     logic [9:0][31:0] par_out;
+    logic             echo;
   } event_t;
 
   event_t events [MAX_EVENTS];
@@ -155,12 +156,14 @@ module fit_seq_tb;
   logic [31:0]      record_bg;
   logic [31:0]      record_ll;
   logic [8:0][31:0] record_emitters;
+  logic             record_stale;
 
   int mismatches = 0;
   int windows_checked = 0;
   int passes_seen = 0;
   int solves_seen = 0;
   int idle_checks = 0;
+  int stale_edges = 0;
 
   // test state
   logic active = 1'b0;
@@ -194,6 +197,10 @@ module fit_seq_tb;
 
   function automatic logic [31:0] junk();
     return $urandom;
+  endfunction
+
+  function automatic logic on_edge(logic [31:0] value);
+    return value == 32'h0000_0000 || value == 32'h4100_0000;
   endfunction
 
   task automatic check_par(string what, logic [9:0][31:0] expected, int m);
@@ -259,9 +266,9 @@ module fit_seq_tb;
           converged = current_event.converged;
           ll = current_event.ll;
           par_out = current_event.par_out;
-          // entries past n are not the fit's
+          // entries past n are not the fit's; an echo returns them as they came in, as the solver does
           for (int p = params(current_event.m); p < 10; p++)
-            par_out[p] = junk();
+            par_out[p] = current_event.echo ? par_open[p] : junk();
           solve_open = 1'b0;
         end
       end
@@ -376,6 +383,18 @@ module fit_seq_tb;
                             res_i[e], record_emitters[3 * e], record_emitters[3 * e + 1],
                             record_emitters[3 * e + 2]));
         end
+
+        // a stale window must carry an edge value past the count, or its clear flag shows nothing
+        if (record_stale) begin
+          logic seen;
+          seen = 1'b0;
+          for (int e = int'(res_count); e < 3; e++)
+            seen |= on_edge(res_x[e]) | on_edge(res_y[e]);
+          if (seen)
+            stale_edges++;
+          else
+            error("no edge value past the count in a stale window");
+        end
         done_record = 1'b1;
         release_wait = 0;
       end
@@ -475,6 +494,8 @@ module fit_seq_tb;
         events[event_count].converged = flags[2][0];
         for (int p = 0; p < 10; p++)
           code = $fscanf(file, "%h", events[event_count].par_out[p]);
+        code = $fscanf(file, "%d", flags[0]);
+        events[event_count].echo = flags[0][0];
       end else begin
         error($sformatf("bad event kind %0d", kind));
         $finish;
@@ -487,6 +508,8 @@ module fit_seq_tb;
     record_iter = field[2][7:0];
     for (int k = 0; k < 9; k++)
       code = $fscanf(file, "%h", record_emitters[k]);
+    code = $fscanf(file, "%d", field[0]);
+    record_stale = field[0][0];
   endtask
 
   task automatic present_window();
@@ -577,7 +600,8 @@ module fit_seq_tb;
       repeat ($urandom_range(0, 3)) @(negedge clk);
     end
 
-    $display("FIGURE fit_seq_passes %0d solves %0d idle_checks %0d", passes_seen, solves_seen, idle_checks);
+    $display("FIGURE fit_seq_passes %0d solves %0d idle_checks %0d stale_edges %0d", passes_seen, solves_seen,
+             idle_checks, stale_edges);
     $display("SUMMARY fit_seq vectors %0d mismatches %0d", windows_checked, mismatches);
     $finish;
   end

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tests/unit/mutants/run.sh [number..]   (default: 7 90 92)
+# usage: tests/unit/mutants/run.sh [number..]   (default: 7 90 92 200 201)
 # a mutant is caught when its unit bench passes on a copy of the RTL and reports mismatches on a copy that
 # carries the mutant's patch
 set -u
@@ -14,13 +14,14 @@ bench_of() {
     7) echo solver_sequences ;;
     90) echo psf_eval ;;
     92) echo solver_sequences ;;
+    200 | 201) echo fit_seq ;;
     *) return 1 ;;
   esac
 }
 
 numbers=("$@")
 if [ ${#numbers[@]} -eq 0 ]; then
-  numbers=(7 90 92)
+  numbers=(7 90 92 200 201)
 fi
 
 # the benches find rtl/, tests/ and model/ from their own folder, so each run gets a tree of its own
