@@ -120,6 +120,35 @@ PYTHON
 expect_failure floorplan_moved_die "^FAIL  placed die" \
   make -s check-floorplan CHECK_DEF="$out/floorplan_moved_die.def"
 
+# spare cells: the routed layout without one ring_clk group, then without every group in reach of cfg_regs
+lefs=$(make -s --no-print-directory --eval 'spare-lefs: ; @echo $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' spare-lefs)
+rm -f "$out/spares_ring_group_removed.def" "$out/spares_cfg_regs_bare.def"
+python3 - "$(dirname "$netlist")/final.def" "$out" $lefs <<'PYTHON'
+import re, sys
+sys.path.insert(0, "scripts")
+import check_spares
+given, folder, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+layout = check_spares.Layout(given, lefs, "asap7sc7p5t")
+ring = sorted({check_spares.SPARE.match(name).group(1) for name, entry in layout.components.items()
+               if check_spares.SPARE.match(name) and check_spares.FLOP.match(entry[0])
+               and layout.clock_source(layout.pins[name].get("CLK"), through_gates=False) == "ring_clk"})
+near = {check_spares.SPARE.match(name).group(1)
+        for name in layout.spares_near(layout.regions()["u_cfg_regs"], check_spares.REACH)}
+text = open(given).read()
+for case, groups in (("spares_ring_group_removed", ring[:1]), ("spares_cfg_regs_bare", sorted(near))):
+    cells = "(?:" + "|".join(re.escape(group) + "_" for group in groups) + r")\S+"
+    head, components, tail = re.split(r"(?ms)^(COMPONENTS \d+ ;.*?^END COMPONENTS)", text, maxsplit=1)
+    components, count = re.subn(rf"^\s*- {cells} [^;]*;\n", "", components, flags=re.M)
+    components = re.sub(r"^COMPONENTS (\d+)", lambda match: f"COMPONENTS {int(match.group(1)) - count}", components)
+    tail = re.sub(rf" \( {cells} \S+ \)", "", tail)
+    print(f"{case}: {', '.join(groups)} removed, {count} cells")
+    open(f"{folder}/{case}.def", "w").write(head + components + tail if groups and count else "")
+PYTHON
+expect_failure spares_ring_group_removed "^FAIL +u_ring_node: [0-9]+ spare flops on ring_clk within" \
+  python3 scripts/check_spares.py "$out/spares_ring_group_removed.def" --lef $lefs
+expect_failure spares_cfg_regs_bare "^FAIL +u_cfg_regs: [0-9]+ spare gates within" \
+  python3 scripts/check_spares.py "$out/spares_cfg_regs_bare.def" --lef $lefs
+
 # hand-off views: the integrator's check and the shipped SDC's check, each on its bad inputs
 tests/checks/views.sh || wrong=1
 
