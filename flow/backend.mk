@@ -4,7 +4,8 @@ export SCAN_RING_CHAIN := 7
 # spares
 # A group holds the kinds that a change of some forty gates needs, taken from the synthesized netlist's
 # histogram, with two buffers, two delay cells, two scan flops and its own ties. The grid's points that
-# fall on a macro are dropped, which leaves 35 groups, about 1% of the placed cells (doc/spec.rst).
+# fall on a macro are dropped, which leaves 35 groups, and two more groups beside the ring node take
+# ring_clk: 37 groups, about 1% of the routed cells (doc/spec.rst).
 export SPARE_CELLS := inv:INVx1 inv:INVx1 nand2:NAND2x1 nand2:NAND2x1 nor2:NOR2x1 nor2:NOR2x1 \
     aoi21:AOI21x1 oai21:OAI21x1 aoi22:AOI22x1 xor2:XOR2x2 xnor2:XNOR2x2 and3:AND3x1 and4:AND4x1 and5:AND5x1 \
     ao21:AO21x1 ao32:AO32x1 ao222:AO222x2 ao332:AO332x1 oa222:OA222x2 oa332:OA332x1 \

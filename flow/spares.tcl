@@ -1,7 +1,7 @@
 # spare cell groups
 # Sourced by the placement stage after global placement. Each group is the same set of cells, placed around a
 # point of a regular grid over the core. Points whose group would reach into a macro, its halo or its pin
-# strip are dropped. The groups nearest the ring-domain flops clock their flops from ring_clk.
+# strip are dropped.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -79,8 +79,8 @@ puts [format "spares: grid %d x %d at %.2f x %.2f um, %d groups, %d points dropp
     $columns $rows [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}] [llength $points] $dropped]
 
 # ring groups
-# The groups nearest the centre of the ring-domain flops take ring_clk, so that a change in the ring node
-# needs no new crossing.
+# Groups of their own beside the ring-domain flops clock their flops from ring_clk, so that a change in the
+# ring node needs no new crossing. Each takes the nearest free spot that overlaps no other group.
 set clock_net [spare_port_net clk]
 set ring_net [spare_port_net ring_clk]
 set ring_x 0.0
@@ -97,21 +97,55 @@ foreach iterm [$ring_net getITerms] {
 if {$ring_count == 0} {
     fail "spares: ring_clk drives no flop"
 }
-set ring_x [expr {$ring_x / $ring_count}]
-set ring_y [expr {$ring_y / $ring_count}]
-set ranked [lsort -real -index 0 [lmap point $points {
-    list [expr {abs([lindex $point 2] - $ring_x) + abs([lindex $point 3] - $ring_y)}] $point
-}]]
-set ring_points [lmap entry [lrange $ranked 0 [expr {$::env(SPARE_RING_GROUPS) - 1}]] {lindex $entry 1}]
+set ring_x [expr {round($ring_x / $ring_count)}]
+set ring_y [expr {round($ring_y / $ring_count)}]
+
+proc group_apart {x y taken} {
+    foreach point $taken {
+        if {abs($x - [lindex $point 2]) < 2 * $::half_width && abs($y - [lindex $point 3]) < 2 * $::half_height} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set step_x [expr {2 * $half_width + $dbu}]
+set step_y [expr {2 * $half_height}]
+set spots {}
+for {set dx -6} {$dx <= 6} {incr dx} {
+    for {set dy -6} {$dy <= 6} {incr dy} {
+        lappend spots [list [expr {abs($dx) * $step_x + abs($dy) * $step_y}] $dx $dy]
+    }
+}
+set ring_points {}
+foreach spot [lsort -integer -index 0 $spots] {
+    if {[llength $ring_points] == $::env(SPARE_RING_GROUPS)} {
+        break
+    }
+    lassign $spot distance dx dy
+    set x [expr {$ring_x + $dx * $step_x}]
+    set y [expr {$ring_y + $dy * $step_y}]
+    if {[group_clear $x $y] && [group_apart $x $y [concat $points $ring_points]]} {
+        lappend ring_points [list ring [llength $ring_points] $x $y]
+    }
+}
+if {[llength $ring_points] < $::env(SPARE_RING_GROUPS)} {
+    fail "spares: no room for the ring groups near the ring-domain flops"
+}
 
 # groups
 set enable_net [spare_port_net scan_en]
 set created 0
 set area 0.0
-foreach point $points {
+foreach point [concat $points $ring_points] {
     lassign $point column row x y
-    set group spare_${column}_$row
-    set flop_clock [expr {[lsearch -exact $ring_points $point] >= 0 ? $ring_net : $clock_net}]
+    if {$column eq "ring"} {
+        set group spare_ring$row
+        set flop_clock $ring_net
+    } else {
+        set group spare_${column}_$row
+        set flop_clock $clock_net
+    }
 
     set left [expr {$x - $half_width}]
     set cursor $left
@@ -185,6 +219,6 @@ foreach point $points {
         $net setDoNotTouch 1
     }
 }
-set ring_names [lmap point $ring_points {format spare_%d_%d {*}[lrange $point 0 1]}]
-puts [format "spares: %d cells in %d groups, %.1f um2, ring_clk flops in %s" \
-    $created [llength $points] $area [join $ring_names ", "]]
+puts [format "spares: %d cells in %d groups, %.1f um2, %d groups on ring_clk beside (%.1f %.1f)" \
+    $created [expr {[llength $points] + [llength $ring_points]}] $area [llength $ring_points] \
+    [expr {$ring_x / double($dbu)}] [expr {$ring_y / double($dbu)}]]

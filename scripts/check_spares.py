@@ -12,7 +12,7 @@ from check_floorplan import Check, core_box, footprint, read_def, read_lef_sizes
 from check_gating import CLOCK_BUFFER, CLOCK_GATE, FLOP
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SPARE = re.compile(r"^(spare_\d+_\d+)_([a-z0-9]+)_(\d+)$")
+SPARE = re.compile(r"^(spare_(?:\d+_\d+|ring\d+))_([a-z0-9]+)_(\d+)$")
 UNITS = ["u_win_buf", "u_psf_eval", "u_psf_eval/u_rcp_log", "gen_lane[0].u_lane", "gen_lane[1].u_lane",
          "gen_lane[2].u_lane", "gen_lane[3].u_lane", "u_solver", "u_fit_seq", "u_res_out", "u_ring_node", "u_cfg_regs"]
 CLOCKS = ("clk", "ring_clk")
@@ -234,7 +234,7 @@ def main():
 
     # spares
     odd = [name for name in components if name.startswith("spare_") and not SPARE.match(name)]
-    check.expect(not odd, "every spare name reads as spare_<column>_<row>_<kind>_<n>", ", ".join(odd[:5]))
+    check.expect(not odd, "every spare name reads as spare_<column>_<row>_<kind>_<n> or spare_ring<n>_<kind>_<n>", ", ".join(odd[:5]))
     spares = {}
     for name, entry in components.items():
         match = SPARE.match(name)
