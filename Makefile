@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: eco-synth eco-cone eco-layout eco-picture synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-sdc unit bench gate-monitor picture clean FORCE
+.PHONY: eco-synth eco-cone eco-layout eco-picture synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-spares check-sdc unit bench gate-monitor picture clean FORCE
 
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
@@ -20,7 +20,7 @@ stitch: $(BUILD_DIR)/stitch/stitch.odb
 cts: $(BUILD_DIR)/cts/cts.odb
 route: $(BUILD_DIR)/route/route.odb
 eco: $(BUILD_DIR)/eco/eco.odb
-final: $(BUILD_DIR)/final/final.gds runs/layout.png
+final: $(BUILD_DIR)/final/final.gds runs/layout.png runs/layout_spares.png
 
 # content stamps
 # A stage runs again only when the sha256 of its inputs changes. The stamp is rewritten only then, so make's
@@ -84,6 +84,16 @@ runs/layout.png: $(BUILD_DIR)/final/final.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD_DIR)/final/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/final/picture.log 2>&1
 
+# the spare cells marked, over the whole block and around the ring groups
+runs/layout_spares.png: $(BUILD_DIR)/final/final.gds scripts/mark_picture.py
+	python3 scripts/mark_picture.py --gds $(BUILD_DIR)/final/final.gds --def $(BUILD_DIR)/final/final.def \
+	    --cells spare_ --detail-cells spare_ring --out $@ --detail runs/layout_spares_ring.png
+
+# every spare cell with its kind, place and clock, for the mapping of a metal-only change
+runs/spares.tsv: $(BUILD_DIR)/final/final.odb scripts/check_spares.py
+	python3 scripts/check_spares.py $(BUILD_DIR)/final/final.def --table $@ > $(BUILD_DIR)/final/spares.log \
+	    || { cat $(BUILD_DIR)/final/spares.log; exit 1; }
+
 # sign-off of the final layout
 # One layout serves both grades. Each grade's configuration names its design file, whose first clock sets
 # the period of the bench and of the power runs.
@@ -103,7 +113,7 @@ CHECK_LAYOUT ?= $(BUILD_DIR)/final
 CHECK_GOLDEN ?=
 CHECK_DESIGNS ?= $(foreach grade,$(SIGNOFF_GRADES),$(grade)=$(shell grade=$(grade); $(GRADE_DESIGN)))
 # Every check runs, and the target fails afterwards if any of them failed.
-signoff: $(BUILD_DIR)/final/final.gds runs/layout.png
+signoff: $(BUILD_DIR)/final/final.gds runs/layout.png runs/layout_spares.png
 	status=0; \
 	for grade in $(SIGNOFF_GRADES); do \
 	    signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-$$grade || status=1; \
@@ -116,7 +126,7 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png
 	done; \
 	echo "own checks of $${layout[*]}"; \
 	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan/floorplan.def --placed $${layout[1]} || status=1; \
-	python3 scripts/check_spares.py $${layout[1]} --table $(BUILD_DIR)/spares.tsv || status=1; \
+	python3 scripts/check_spares.py $${layout[1]} || status=1; \
 	python3 scripts/check_gating.py $${layout[0]} || status=1; \
 	python3 scripts/check_vt.py $${layout[0]} || status=1; \
 	first=$(firstword $(CHECK_DESIGNS)); DESIGN_FILE=$${first#*=} tools/xstate.sh || status=1; \
@@ -251,8 +261,8 @@ $(ECO_LAYOUT)/final.gds: $(ECO_DIR)/cone_final/cone_final.odb flow/stream.py
 # picture of the changed layout with the new cells marked, whole and around the cone
 eco-picture: $(ECO_DIR)/layout.png
 
-$(ECO_DIR)/layout.png: $(ECO_LAYOUT)/final.gds scripts/eco_picture.py
-	python3 scripts/eco_picture.py --gds $(ECO_LAYOUT)/final.gds --def $(ECO_LAYOUT)/final.def --cells $(ECO_PREFIX) \
+$(ECO_DIR)/layout.png: $(ECO_LAYOUT)/final.gds scripts/mark_picture.py
+	python3 scripts/mark_picture.py --gds $(ECO_LAYOUT)/final.gds --def $(ECO_LAYOUT)/final.def --cells $(ECO_PREFIX) \
 	    --out $@ --detail $(ECO_DIR)/layout_cone.png
 
 # checks
@@ -281,6 +291,9 @@ CHECK_DEF ?= $(BUILD_DIR)/place/place.def
 check-floorplan: $(BUILD_DIR)/place/place.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan/floorplan.def --placed $(CHECK_DEF)
 
+check-spares: $(BUILD_DIR)/place/place.odb
+	python3 scripts/check_spares.py $(CHECK_DEF)
+
 unit:
 	tests/unit/run.sh
 
@@ -292,7 +305,7 @@ bench:
 gate-monitor:
 	tests/checks/gate_monitor.sh
 
-ci: bench gate-monitor place equivalence early check-floorplan
+ci: bench gate-monitor place equivalence early check-floorplan check-spares
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff-* build/power-* build/gate_monitor-* build/sram_activity-* $(VIEWS_ROOT)

@@ -204,6 +204,9 @@ def main():
     target = float(environment["CORE_UTILIZATION"])
     utilization = used / (width * height)
     print(f"FIGURE starting_utilization_pct {100 * utilization:.2f}")
+    spare_area = sum(sizes[entry[0]][0] * sizes[entry[0]][1] for cell, entry in placed["components"].items()
+                     if cell.startswith("spare_") and entry[0] in sizes)
+    print(f"FIGURE starting_utilization_with_spares_pct {100 * (used + spare_area) / (width * height):.2f}")
     check.expect(abs(utilization - target) <= 0.01,
                  f"starting utilization {100 * utilization:.2f}% against {100 * target:.0f}%, at most one point off",
                  f"{used:.1f} um2 of cells and macros in {width * height:.1f} um2 of core")

@@ -11,16 +11,25 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--cells", required=True, help="name prefix of the cells to mark")
 parser.add_argument("--out", required=True)
 parser.add_argument("--detail", required=True)
+parser.add_argument("--detail-cells", help="name prefix of the cells that the detail frames (default: --cells)")
 parser.add_argument("--width", type=int, default=800)
 args = parser.parse_args()
 
 # placed cells to mark, from the DEF
 text = open(args.def_file).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-pattern = r"^\s*- (" + re.escape(args.cells) + r"\S*) (\S+) .*?PLACED \( (-?\d+) (-?\d+) \)"
-places = [(int(x) / units, int(y) / units) for _, _, x, y in re.findall(pattern, text, re.M)]
-if not places:
-    sys.exit(f"FAIL eco picture: no placed cell named {args.cells}* in {args.def_file}")
+
+
+def placed(prefix):
+    pattern = r"^\s*- (" + re.escape(prefix) + r"\S*) (\S+) .*?PLACED \( (-?\d+) (-?\d+) \)"
+    found = [(int(x) / units, int(y) / units) for _, _, x, y in re.findall(pattern, text, re.M)]
+    if not found:
+        sys.exit(f"FAIL picture: no placed cell named {prefix}* in {args.def_file}")
+    return found
+
+
+places = placed(args.cells)
+framed = placed(args.detail_cells) if args.detail_cells else places
 
 view = lay.LayoutView()
 view.set_config("background-color", "#000000")
@@ -60,12 +69,12 @@ height = int(args.width * box.height() / box.width())
 markers = mark(2.0)
 view.save_image(args.out, args.width, height)
 
-# the cone's neighbourhood, lower metals
+# the framed cells' neighbourhood, lower metals
 show({(19, 0), (20, 0), (30, 0)})
-left = min(x for x, _ in places) - 3
-right = max(x for x, _ in places) + 3
-bottom = min(y for _, y in places) - 3
-top = max(y for _, y in places) + 3
+left = min(x for x, _ in framed) - 3
+right = max(x for x, _ in framed) + 3
+bottom = min(y for _, y in framed) - 3
+top = max(y for _, y in framed) + 3
 view.zoom_box(db.DBox(left, bottom, right, top))
 del markers
 markers = mark(0.6)

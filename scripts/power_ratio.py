@@ -600,6 +600,8 @@ def cell_class(index, cell, clocks, macros):
 
 
 def unit_of(path):
+    if path.startswith("spare_"):
+        return "spares"
     return path.split("/")[0] if "/" in path else "top"
 
 
@@ -772,6 +774,12 @@ def main():
     unit_rows = [(unit, {test: units[test][unit] for test in RUNS}) for unit in ranked]
     for line in table("units (mW)", unit_rows, RUNS, full):
         print(line)
+
+    # the spare groups' own cells; the tree buffers that reach their flops stay with the clock tree
+    for test in RUNS:
+        spare = units[test]["spares"]
+        print(f"FIGURE spares_{test}_mw {1e3 * spare:.4f}")
+        print(f"FIGURE spares_{test}_share_pct {100 * spare / results[test].standard:.3f}")
 
     if full <= 0:
         print("FAIL power ratios: no full-load power")
