@@ -426,49 +426,84 @@ have 450 ps outside the block each way, so every stream input is captured in
 a flop and every stream output comes from a flop. Ring ports have 5 ns each
 way at 100 MHz, and in ``shift`` every port has 5 ns.
 
-Release 1.3 layout
-------------------
+Spare cells
+-----------
 
-Release 1.3 adds the edge flag to release 1.2's routed database as a
-functional ECO. No register is added, so the clock tree, the clock gates and
-the scan chains stay as in release 1.2, as do the outline, pins and macros.
-The released RTL and scripts still rebuild release 1.2's routed database
-unchanged, and its final DEF and netlist are checked equal to release 1.2's by
-their sha256 before the ECO starts.
+The layout holds groups of spare cells, so that a later change of the logic
+can be made in metal alone. The spares must take a change of up to 40 gates
+and 4 flops inside any one unit, and of up to 150 gates over the block. They
+are not part of the function: no spare has a path to an output.
 
-The patches in ``eco/`` are applied to a copy of the sources under
-``build/fennel_lfe_eco/source``, the RTL patch first and the others in order
-of name. The unchanged synthesis script resynthesizes the copy. Registers
-keep their names in synthesis, so the new fan-in cone of ``status_q[7]`` can
-be taken from the resynthesized netlist.
+A group is 28 cells, all LVT. Its kinds come from the synthesized netlist's
+histogram (80,042 cells), in which the most used gates are the inverter
+(14,001), AO32 (6,854), the full adder (5,955), OA332 (3,244), OA222 (2,921),
+OR2 (2,548), AO21 (2,522), AND2 (2,250) and NOR2 (1,963).
 
-The ECO stage (``make eco-layout``, folder ``build/fennel_lfe_eco/layout``)
-starts from ``build/fennel_lfe/final/final.odb``, which already holds the
-shift-mode hold repair. It copies the cone into the database, removes the tie
-cell that held the register's input low, and places the new cells in free
-sites without moving any placed cell. The touched nets are then rerouted
-incrementally, the rows are filled, timing is repaired on extracted
-parasitics, and the stage writes GDS, DEF, netlist and SPEF.
+  =========================================  =====  ==========================================
+  cells                                      count  use
+  =========================================  =====  ==========================================
+  INVx1, NAND2x1, NOR2x1                     2 each the basic two-input kinds
+  AOI21x1, OAI21x1, AOI22x1                  1 each inverting AND-OR and OR-AND
+  XOR2x2, XNOR2x2                            1 each compares and parity
+  AND3x1, AND4x1, AND5x1                     1 each the wide ANDs of the compares and
+                                                    decodes
+  AO21x1, AO32x1, AO222x2, AO332x1           1 each the AND-ORs that synthesis uses most
+  OA222x2, OA332x1                           1 each the OR-ANDs that synthesis uses most
+  BUFx4                                      2      a buffer of middle drive for a long
+                                                    new net
+  HB1xp67, HB2xp67                           1 each hold delay for a short new path
+  SDFHx1                                     2      scan flops
+  TIELOx1, TIEHIx1                           1 each the group's ties
+  =========================================  =====  ==========================================
 
-The cone compares the x and y of the three emitter slots of ``kept_par``
-with +0 and 8.0, masks the compares by ``kept_m``, ORs them and passes the
-result only with code 0. It lies between registers of release 1.2 and has a
-whole cycle at 1,000 MHz. Resynthesized, it has 74 cells (49 four- and
-five-input ANDs, 11 AND-ORs and 14 inverters) and 74 nets of its own, and it
-reads 198 register outputs: 192 bits of ``kept_par`` (x and y of three
-slots), both bits of ``kept_m`` and the four bits of ``code_q``.
+That is 20 logic gates, two buffers, two delay cells and two flops a group.
+The full adder is left out, since a change to an adder takes a datapath of
+its own, beyond a metal-only change. Every input of a gate, buffer or delay
+cell is tied, the gates alternating between the group's two ties, and every
+output is open. Those cells are dont_touch, so that no repair sizes or
+removes them.
 
-The ECO configurations' goals follow from the cone.
+The groups lie on a grid of 8 columns and 6 rows over the core, at a pitch of
+26.47 x 22.05 um, each group in four rows around its grid point. A point whose
+group would reach into a macro, its halo or its pin strip is dropped, which
+leaves 35 of the 48 points. A box of 53 x 44 um holds at least four points
+wherever it lies, and every unit's placed region grown by 15 um is larger than
+that, so every unit has two groups or more, 40 gates and 4 flops, within
+reach unless a macro takes the points. Two more groups lie beside the centre
+of the ring-domain flops, so 37 groups hold 1,036 cells (128.4 um2, 0.46% of
+the core area), about 1% of the placed standard cells.
 
-  ==============  =====  ===================================================
-  figure          bound  derivation
-  ==============  =====  ===================================================
-  cells_added     74     the cone's cells, with no repair cell, because the
-                         cone meets timing as placed
-  cells_removed   1      the tie cell of ``status_q[7]``
-  cells_resized   0      no start cell is sized
-  cells_moved     0      every start cell is locked while the cone is placed
-  nets_rerouted   300    the cone's 74 nets and the 198 register outputs
-                         that gain loads, 272 in all, with 10% for the
-                         neighbouring nets whose wires the router moves
-  ==============  =====  ===================================================
+The spare flops are ordinary sinks of the clock tree and no clock gate feeds
+them. The flops of the grid's groups hang on ``clk`` and are clustered with
+the functional sinks beside them, and those of the two ring groups hang on
+``ring_clk``. A short new path into a spare flop then meets the clock of the
+flops around it. Their D input is tied low and their scan enable is on
+``scan_en``, and the stitch takes them into the eight chains with every
+other scan flop. The ring groups' flops join chain 7's ring-domain segment
+ahead of its lockup latch. The 74 spare flops count as ungated in the gated
+share, and their clock power is part of the idle power.
+
+Placement inserts the groups after global placement and the tie repair, before
+the chains are stitched and before the clock tree (``flow/spares.tcl``).
+``scripts/check_spares.py`` judges the spares of a placed or routed DEF: the
+groups equal in content, each input on its own group's tie and each output
+open, each flop ungated on ``clk`` or ``ring_clk`` with D tied and its scan
+enable on the enable tree, and for each unit the spares inside its placed
+region (the bounding box of its cells) or within 15 um of it: at least 40
+gates and 4 flops of the unit's own clock, and 150 gates over the block.
+``make runs/spares.tsv`` lists every spare with its kind, place and clock.
+
+Functional ECO
+--------------
+
+A change that needs new logic on a routed layout without spares is made as a
+functional ECO, as release 1.3 added the edge flag. The changed RTL goes
+through the unchanged synthesis script (``make eco-synth``), and because
+registers keep their names in synthesis, the new fan-in cone of the changed
+register is taken from its netlist (``make eco-cone``). The stages
+``cone_insert`` and ``cone_final`` (``make eco-layout``) copy the cone into
+``build/fennel_lfe/final/final.odb``, remove the tie cell that held the
+register's input, place the new cells in free sites with every placed cell
+locked, reroute the touched nets incrementally, refill, and repair only
+misses on extracted parasitics. Release 1.3's cone had 74 cells and was
+placed and routed in about two minutes without a repair.
