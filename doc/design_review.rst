@@ -11,11 +11,11 @@ reviewed in the same way (CG-1 to CG-5). The power changes of release 1.1
 were reviewed from a written plan of them in the same way (PW-1 to PW-6), and
 so was the plan of the 1,000 MHz grade of release 1.2 (SG-1 to SG-5). The
 edge flag ECO of release 1.3 was reviewed from its written plan as well (EC-1
-to EC-5).
+to EC-5), and so was the spare-cell layout of release 1.4 (SP-1 to SP-5).
 
-Bench runs are those of ``tb/fennel_lfe_tb.sv``, selected by ``+test=NAME``,
-and for the EC rows those of its patched copy under
-``build/fennel_lfe_eco/source``.
+Bench runs are those of ``tb/fennel_lfe_tb.sv``, selected by ``+test=NAME``.
+For the EC rows they were those of release 1.3's patched copy, whose patches
+now stand in the sources.
 
   =====  ==============================================  ========  ===============================================  ================================
   id     failing case                                    severity  fix                                              covered by
@@ -157,4 +157,32 @@ and for the EC rows those of its patched copy under
          the ``kept_m`` mask, letting a stale 8.0 in an            check). With the cases committed, CI needs no
          unused slot raise the flag, is never tried                new package
          before ``make signoff``
+  SP-1   Spare flops outside the chains fail the scan    high      The spares are inserted at placement, before     the scan shift through the eight
+         checks. Some 130 spare scan flops left out of             the stitch, and are stitched and balanced into   chains and the floorplan check's
+         the chains break the stitch's count, the scan             the eight chains with every other scan flop.     "scan flops in a chain" on the
+         shift and the floorplan check's "scan flops in            The ring groups' flops join chain 7's            routed layout
+         a chain" item, and a spare flop that a later              ring-domain segment
+         change takes into use is unscanned
+  SP-2   The spares are not sized for any stated         high      The change to absorb is stated: 40 gates and 4   ``scripts/check_spares.py`` for
+         change. The edge flag took 74 cells, 49 of                flops inside any one unit, 150 gates over the    each unit and the block, and its
+         them four- and five-input ANDs. Mapped onto               block. The kinds include the wide ANDs and the   bad inputs in
+         two-input kinds it needs about 170 gates, and             AND-ORs that synthesis uses most, and the check  ``tests/checks/run.sh``: one
+         one cell a kind a group gives only a handful              counts the spares of each kind within 15 um of   ring group removed, and every
+         near the unit                                             each unit's placed region                        group near ``cfg_regs`` removed
+  SP-3   A spare flop behind a gated branch of its own   high      Spare flops are ungated sinks of ``clk`` or      the sign-off's hold slack at FF
+         cannot close hold in metal. It shares only the            ``ring_clk``, clustered with the functional      on the new layout, the idle
+         upper tree with its neighbours, and a                     sinks beside them. Each group holds two delay    ratio at both clocks, and the
+         metal-only change adds no hold cell                       cells and a second buffer. The ungated flops'    spare check's clock trace of
+                                                                   clock power is given against the idle budget     every spare flop
+  SP-4   Folding the patches drops the flag's fault      medium    Both planted faults move into both base          the ``faults`` check of both
+         tests and breaks the lock. The ECO                        configurations, planted in the copy's            base configurations and the
+         configurations that held the faults leave main            ``rtl/fit_seq.sv``. The ECO configurations'      ``lock`` check in CI
+         while their limits stay locked, and the                   limits leave the lock with them, and the
+         released bench's check still expects 33                   released bench's check leaves with ``eco/``
+         failures
+  SP-5   No spare flop serves the ring clock domain. A   medium    Two groups beside the ring-domain flops carry    the spare check's bound of 4
+         fix to the ring node would use a ``clk``                  their flops on ``ring_clk``, stitched into       ring-domain flops for
+         spare, an unlisted crossing, or move a flop to            chain 7's ring-domain segment ahead of its       ``u_ring_node``, its bad input
+         ``ring_clk`` into a core chain without a                  lockup latch                                     with a ring group removed, and
+         lockup latch                                                                                               the scan shift through chain 7
   =====  ==============================================  ========  ===============================================  ================================

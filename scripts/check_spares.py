@@ -317,8 +317,7 @@ def main():
         group_clocks[spares[name][0]].add(clock)
     split = sorted(group for group, found in group_clocks.items() if len(found) > 1)
     check.expect(not split, "the flops of each group share one clock", ", ".join(split))
-    ring_groups = sorted((group for group, found in group_clocks.items() if found == {"ring_clk"}),
-                         key=lambda group: [int(part) for part in group.split("_")[1:]])
+    ring_groups = sorted(group for group, found in group_clocks.items() if found == {"ring_clk"})
 
     # units
     regions = layout.regions()
