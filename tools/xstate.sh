@@ -15,7 +15,7 @@ cd "$root"
 command -v poppy > /dev/null || { echo "FAIL xstate: poppy is not installed"; exit 1; }
 source scripts/rtl_sources.sh
 rtl_sources xstate "$out" "$design_file" "$@" || exit 1
-echo "xstate: RTL of $design_file"
+echo "xstate: RTL of $design_file, which holds none of the layout's spare cells"
 
 for file in "${sources[@]}"; do
   test -f "$file" || { echo "FAIL xstate: $file is missing"; exit 1; }
