@@ -297,10 +297,11 @@ check-spares: $(BUILD_DIR)/place/place.odb
 unit:
 	tests/unit/run.sh
 
-# Coverage and mutants do not depend on the period, so the faster grade runs its bench alone.
+# Coverage, mutants and the planted faults do not depend on the period, so the faster grade runs its bench
+# alone.
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants,faults --out build/signoff-bench
-	signoff run signoff/$(DESIGN)_1000.toml -j $(THREADS) --only lock,design,bench,faults --out build/signoff-bench-1000
+	signoff run signoff/$(DESIGN)_1000.toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench-1000
 
 gate-monitor:
 	tests/checks/gate_monitor.sh
