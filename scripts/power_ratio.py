@@ -520,7 +520,7 @@ def group_rows(text, what, log):
 def power(out, test, netlist, saif, spef, liberty, nets, period_ps, timeout):
     log = os.path.join(out, f"power_{test}.log")
     instances_path = os.path.join(out, f"power_{test}_instances.rpt")
-    for stale in (log, instances_path):
+    for stale in (log, instances_path, instances_path + ".unannotated"):
         if os.path.exists(stale):
             os.remove(stale)
     environment = dict(os.environ, POWER_LIBERTY=" ".join(liberty), POWER_NETLIST=netlist, POWER_TOP="fennel_lfe",
@@ -544,10 +544,13 @@ def power(out, test, netlist, saif, spef, liberty, nets, period_ps, timeout):
     if spef:
         unannotated = re.search(r"^Found (\d+) unannotated drivers\.$", text, re.M)
         partial = re.search(r"^Found (\d+) partially unannotated drivers\.$", text, re.M)
-        if not unannotated or not partial:
+        split = re.search(r"^unannotated drivers: (\d+) drive no net, (\d+) drive one$", text, re.M)
+        if not unannotated or not partial or not split:
             raise Failure(f"no parasitic annotation report for {test}, see {log}")
-        if int(partial.group(1)) > 0 or int(unannotated.group(1)) > MAX_UNANNOTATED_DRIVERS * nets:
-            raise Failure(f"the parasitics leave {unannotated.group(1)} drivers unannotated and "
+        if int(split.group(1)) + int(split.group(2)) != int(unannotated.group(1)):
+            raise Failure(f"the unannotated drivers of {test} are not all sorted, see {log}")
+        if int(partial.group(1)) > 0 or int(split.group(2)) > MAX_UNANNOTATED_DRIVERS * nets:
+            raise Failure(f"the parasitics leave {split.group(2)} drivers of a net unannotated and "
                           f"{partial.group(1)} in part, see {log}")
 
     simulated = text.split("\nsection simulated\n", 1)

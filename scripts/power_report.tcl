@@ -10,6 +10,29 @@ read_sdc $::env(POWER_SDC)
 if {$::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)
     report_parasitic_annotation
+
+    # An output that drives no net, such as a spare gate's, has no wire to annotate.
+    set listing $::env(POWER_INSTANCES).unannotated
+    report_parasitic_annotation -report_unannotated > $listing
+    set open 0
+    set wired 0
+    set channel [open $listing]
+    foreach line [split [read $channel] \n] {
+        if {[string match "Found * partially*" $line]} {
+            break
+        }
+        if {![regexp {^\s+(\S+)$} $line -> name]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {$net eq "" || $net eq "NULL"} {
+            incr open
+        } else {
+            incr wired
+        }
+    }
+    close $channel
+    puts "unannotated drivers: $open drive no net, $wired drive one"
 }
 
 # vectorless estimate, for comparison
