@@ -9,7 +9,7 @@ Pin order
 
 The pin order is frozen with the RTL. Signal pins are on M5, 24 nm wide, and
 the positions below are the pin centres from the die's lower left corner in
-the routed layouts of runs r010, r015, r020 and r023, which place them alike (the
+the routed layouts of runs r010, r015, r020, r023 and r025, which place them alike (the
 outline check of ``make views`` holds every pin to release 1.1's). The stream
 pins follow the stream switch's port list from west to east along the north
 edge (y = 136.476 um), at a pitch of 1.536 um inside each bus.
@@ -54,7 +54,7 @@ Clocks and resets
 -----------------
 
 The block comes in two speed grades from one layout: ``clk`` at 1,000 MHz
-(configuration ``fennel_lfe_eco_1000``) or at 900 MHz (``fennel_lfe_eco``). Both
+(configuration ``fennel_lfe_1000``) or at 900 MHz (``fennel_lfe``). Both
 grades have the same outline, pins, macros and cycles, and a chip uses the
 views of the grade it runs. ``ring_clk`` runs at 100 MHz. The two clocks are
 asynchronous,
@@ -77,17 +77,19 @@ In operation ``scan_en`` and ``test_mode`` must be tied to 0. In scan shift
 both are 1 and both clocks run at 100 MHz. ``test_mode`` holds every SRAM's
 enables low, so the memories keep their contents through scan tests.
 
-The layout of run r023, as that of r020, has eight scan chains, ``scan_in[c]`` to
-``scan_out[c]``, of 2,305 flops each, 18,440 in all. Each flop inverts, so a chain of odd length returns its
-input inverted. Chain 7 starts with the 522 flops of the ``ring_clk``
-domain, which reach the core flops through a lockup latch on ``ring_clk``,
-so ``scan_in[7]`` is timed against ``ring_clk`` and the other scan inputs
-against ``clk``. The tester must drive both clocks at 100 MHz with their
-rising edges together, because shift is timed with the two clocks as one
-synchronous pair, with setup and hold. The lockup latch opens on the falling
-edge and holds the bit for about half a period, which gives the path into
-the first core flop +4,928.9 ps of setup and +4,894.8 ps of hold at SS, and
-+4,950.2 ps and +4,937.0 ps at FF (flow, run r020). Every clock gate takes
+The layout of release 1.4 (run r025) has eight scan chains, ``scan_in[c]`` to
+``scan_out[c]``, of 2,314 or 2,315 flops, 18,514 in all: the 18,440 functional
+flops and the 74 spare flops. Each flop inverts, so a chain of odd length
+returns its input inverted. Chain 7 starts with the 525 flops of the
+``ring_clk`` domain (four of them spares), which reach the core flops through
+a lockup latch on ``ring_clk``, so ``scan_in[7]`` is timed against
+``ring_clk`` and the other scan inputs against ``clk``. The tester must drive
+both clocks at 100 MHz with their rising edges together, because shift is
+timed with the two clocks as one synchronous pair, with setup and hold. The
+lockup latch opens on the falling edge and holds the bit for about half a
+period, which gives the path into the first core flop +4,916.3 ps of setup
+and +4,899.5 ps of hold at SS, and +4,939.3 ps and +4,942.4 ps at FF (flow,
+run r025). Every clock gate takes
 ``scan_en`` on its test enable, so all flops shift. The SRAMs are not in any
 chain, and no chain ends on a synchronizer's first stage.
 
@@ -122,28 +124,31 @@ the TT corner (0.7 V, 25 C), each from its Liberty and the activity of a
 gate-level run of the routed netlist with its parasitics. The bench's runs
 give the activity: the workload for full load, 20 us with no windows for
 idle, and windows at a quarter of the sustained rate for quarter load. The
-figures are from ``scripts/power_ratio.py`` in run r023, on release 1.3's layout, at each grade's
-clock. The SRAMs have a typical Liberty only, so their figures are estimates.
+figures are from ``scripts/power_ratio.py`` in run r025, on release 1.4's
+layout, at each grade's clock. The SRAMs have a typical Liberty only, so their
+figures are estimates.
 
   ==============================  ============  ==========  ==========  ============  ==========  ==========
   load                            standard      share of    SRAMs,      standard      share of    SRAMs,
                                   cells,        full load   1,000 MHz   cells,        full load   900 MHz
                                   1,000 MHz                             900 MHz
   ==============================  ============  ==========  ==========  ============  ==========  ==========
-  full load (workload)            12.41 mW      100%        12.08 mW    11.19 mW      100%        10.97 mW
-  quarter load                    3.72 mW       29.99%      3.79 mW     3.37 mW       30.13%      3.52 mW
-  idle, clock running             0.79 mW       6.37%       1.03 mW     0.74 mW       6.58%       1.03 mW
+  full load (workload)            12.50 mW      100%        12.08 mW    11.27 mW      100%        10.97 mW
+  quarter load                    3.84 mW       30.69%      3.79 mW     3.47 mW       30.81%      3.52 mW
+  idle, clock running             0.91 mW       7.30%       1.03 mW     0.84 mW       7.49%       1.03 mW
   ==============================  ============  ==========  ==========  ============  ==========  ==========
 
-The workload's standard-cell energy is 1,802.0 nJ at 1,000 MHz and 1,805.1 nJ
-at 900 MHz. The edge flag's 74 cells add 0.2 nJ at 1,000 MHz and 0.1 nJ at 900 MHz to
-release 1.2's figures (run r020). The SRAMs do the same work a window at either clock, so their
-power scales with the clock.
+The workload's standard-cell energy is 1,815.5 nJ at 1,000 MHz and 1,818.4 nJ
+at 900 MHz. The spare cells draw 0.090 mW at 1,000 MHz and 0.081 mW at 900 MHz in
+every run, because only their flops switch, on the free clock. That is
+9.85% and 9.59% of the idle power, and it is the main part of the rise
+in the idle share from release 1.3's 6.37% and 6.58%. The SRAMs do the same
+work a window at either clock, so their power scales with the clock.
 
-The sign-off's power check gives 36.5 mW for the block at full load on the
-same workload at 1,000 MHz and 34.2 mW at 900 MHz. Its instance tables hold
-12.43 mW and 11.21 mW of standard cells and 12.12 mW and 11.01 mW of SRAMs,
-which agree with the table above within 0.4%. Each total is 12.0
+The sign-off's power check gives 36.6 mW for the block at full load on the
+same workload at 1,000 MHz and 34.3 mW at 900 MHz (run r025). Its instance
+tables hold 12.52 mW and 11.29 mW of standard cells and 12.10 mW and 10.99 mW
+of SRAMs, which agree with the table above within 0.2%. Each total is 12.0
 mW above its instance table, because the sign-off adds to each macro's Liberty
 power the requirements' full-load assumption for the IR budget, 1.5 mW a
 macro. Those 12.0 mW are that assumption and not power that the block draws.
@@ -230,15 +235,26 @@ code 0, some reported emitter's x or y is held at the window's edge (+0 or
 8.0), so its true centre lies outside the window and the processor should
 discard or refit it (see :doc:`interface`). Release 1.2 reads zero there. No
 other field, cycle or beat changes, so software that ignores bit 7 sees
-release 1.3 as release 1.2.
+release 1.3 and later as release 1.2.
+
+Spare cells
+-----------
+
+From release 1.4 the layout holds 37 groups of spare cells for later
+metal-only changes (see :doc:`spec`). They sit inside the core among the
+standard cells, have no path to a port, and change nothing at the ports: the
+pins, pin order, outline, macro places and power grid are release 1.2's, and
+the timing views take the spares as the router left them. Their flops are in
+the scan chains, so each chain is longer (2,314 or 2,315 flops against 2,305
+in release 1.3), and a tester shifts 2,315 cycles to load every chain.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the routed database into
-``build/views/GRADE``, one folder for each grade, ``fennel_lfe_eco_1000`` and
-``fennel_lfe_eco``. They are release 1.3's views, from the ECO'd layout in
-``build/fennel_lfe_eco/final``, with release 1.2's outline, pins and macros. The GDS, LEF, netlist and SPEF
+``build/views/GRADE``, one folder for each grade, ``fennel_lfe_1000`` and
+``fennel_lfe``. They are release 1.4's views, from the layout in
+``build/fennel_lfe/final``, with release 1.2's outline, pins and macros. The GDS, LEF, netlist and SPEF
 are the same in both. The
 timing models and constraints differ in the core period, and with it in the
 bound of the configuration handshake and of the reset inputs, nine tenths of
@@ -307,8 +323,8 @@ the reason that the block's constraints give for it.
 The block's own port figures are taken without common-path credit, because
 the outside register that a port clock stands for shares no buffer of the
 block's tree with the launching register. A plain timer with the shipped SDC,
-netlist and SPEF then gives every port the block's slack within 4.3 ps in
-either grade (runs r021 and r024).
+netlist and SPEF then gives every port the block's slack within 3.2 ps in
+either grade (run r026).
 
 On release 1.1's layout the sign-off read the outputs better than these
 figures by 62 ps at SS for

@@ -439,22 +439,20 @@ histogram (80,042 cells), in which the most used gates are the inverter
 (14,001), AO32 (6,854), the full adder (5,955), OA332 (3,244), OA222 (2,921),
 OR2 (2,548), AO21 (2,522), AND2 (2,250) and NOR2 (1,963).
 
-  =========================================  =====  ==========================================
-  cells                                      count  use
-  =========================================  =====  ==========================================
-  INVx1, NAND2x1, NOR2x1                     2 each the basic two-input kinds
-  AOI21x1, OAI21x1, AOI22x1                  1 each inverting AND-OR and OR-AND
-  XOR2x2, XNOR2x2                            1 each compares and parity
-  AND3x1, AND4x1, AND5x1                     1 each the wide ANDs of the compares and
-                                                    decodes
-  AO21x1, AO32x1, AO222x2, AO332x1           1 each the AND-ORs that synthesis uses most
-  OA222x2, OA332x1                           1 each the OR-ANDs that synthesis uses most
-  BUFx4                                      2      a buffer of middle drive for a long
-                                                    new net
-  HB1xp67, HB2xp67                           1 each hold delay for a short new path
-  SDFHx1                                     2      scan flops
-  TIELOx1, TIEHIx1                           1 each the group's ties
-  =========================================  =====  ==========================================
+  =================================  ======  ===========================================
+  cells                              count   use
+  =================================  ======  ===========================================
+  INVx1, NAND2x1, NOR2x1             2 each  the basic two-input kinds
+  AOI21x1, OAI21x1, AOI22x1          1 each  inverting AND-OR and OR-AND
+  XOR2x2, XNOR2x2                    1 each  compares and parity
+  AND3x1, AND4x1, AND5x1             1 each  the wide ANDs of the compares and decodes
+  AO21x1, AO32x1, AO222x2, AO332x1   1 each  the AND-ORs that synthesis uses most
+  OA222x2, OA332x1                   1 each  the OR-ANDs that synthesis uses most
+  BUFx4                              2       a buffer of middle drive for a long new net
+  HB1xp67, HB2xp67                   1 each  hold delay for a short new path
+  SDFHx1                             2       scan flops
+  TIELOx1, TIEHIx1                   1 each  the group's ties
+  =================================  ======  ===========================================
 
 That is 20 logic gates, two buffers, two delay cells and two flops a group.
 The full adder is left out, since a change to an adder takes a datapath of
