@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: eco-synth eco-cone eco-layout eco-picture synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-spares check-sdc unit bench gate-monitor picture clean FORCE
+.PHONY: metal-source metal-synth eco-synth eco-cone eco-layout eco-picture synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-spares check-sdc unit bench gate-monitor picture clean FORCE
 
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
@@ -264,6 +264,46 @@ eco-picture: $(ECO_DIR)/layout.png
 $(ECO_DIR)/layout.png: $(ECO_LAYOUT)/final.gds scripts/mark_picture.py
 	python3 scripts/mark_picture.py --gds $(ECO_LAYOUT)/final.gds --def $(ECO_LAYOUT)/final.def --cells $(ECO_PREFIX) \
 	    --out $@ --detail $(ECO_DIR)/layout_cone.png
+
+# metal-only ECO
+# Release 1.5 is release 1.4's routed layout with the edge-seen bit built from its spare cells. The locked
+# rtl/, tb/, tests/cases/ and model/ stay as they are; the change's sources are a copy under build/ with
+# the patches of eco/ applied, the RTL patch first.
+METAL_DIR := build/$(DESIGN)_metal
+METAL_SOURCE := $(METAL_DIR)/source
+METAL_PATCHES := eco/edge_seen_rtl.patch $(filter-out eco/edge_seen_rtl.patch,$(sort $(wildcard eco/*.patch)))
+METAL_COPIED := rtl tb tests/cases tests/models model
+
+metal-source: $(METAL_SOURCE)/applied
+
+$(METAL_DIR)/source.sha256: FORCE
+	$(call stamp,$(METAL_PATCHES) $(shell find $(METAL_COPIED) -type f | sort))
+
+$(METAL_SOURCE)/applied: $(METAL_DIR)/source.sha256
+	rm -rf $(METAL_SOURCE)
+	mkdir -p $(METAL_SOURCE)/tests
+	cp -r rtl tb model $(METAL_SOURCE)/
+	cp -r tests/cases tests/models $(METAL_SOURCE)/tests/
+	for patch in $(METAL_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 -d $(METAL_SOURCE) --forward --batch --no-backup-if-mismatch < $$patch; \
+	done
+	! find $(METAL_SOURCE) -name '*.rej' -o -name '*.orig' | grep .
+	printf '%s\n' $(METAL_PATCHES) > $@
+
+# the patched RTL through the unchanged synthesis script: the sign-off's netlist of the change
+METAL_SYNTH := $(METAL_DIR)/synth/synth.v
+METAL_RTL_FILES = $(addprefix $(METAL_SOURCE)/,$(RTL_FILES))
+
+metal-synth: $(METAL_SYNTH)
+
+$(METAL_DIR)/synth/inputs.sha256: $(METAL_SOURCE)/applied FORCE
+	$(call stamp,$(METAL_RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(COMMON_INPUTS))
+
+$(METAL_SYNTH): $(METAL_DIR)/synth/inputs.sha256
+	rm -rf $(METAL_DIR)/synth/stages
+	$(call SYNTHESIS,$(METAL_DIR)/synth,$(FUNC_SDC),$(METAL_RTL_FILES))
+	test -s $@
 
 # checks
 early: $(BUILD_DIR)/place/place.odb
