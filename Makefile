@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: metal-source metal-synth eco-synth eco-cone eco-layout eco-picture synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-spares check-sdc unit bench gate-monitor picture clean FORCE
+.PHONY: metal-source metal-synth metal-map metal-proof metal-layout eco-synth eco-cone eco-layout eco-picture synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-spares check-sdc unit bench gate-monitor picture clean FORCE
 
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
@@ -304,6 +304,68 @@ $(METAL_SYNTH): $(METAL_DIR)/synth/inputs.sha256
 	rm -rf $(METAL_DIR)/synth/stages
 	$(call SYNTHESIS,$(METAL_DIR)/synth,$(FUNC_SDC),$(METAL_RTL_FILES))
 	test -s $@
+
+# mapping onto the spares
+# Release 1.4's final DEF and netlist must be the released ones before anything is built on them. The
+# netlist patch of eco/ is bound to free spares, the edits go into a copy of the final database, and the
+# edited netlist is proved equal to the patched RTL, with the register map, before any wire is routed.
+METAL_CELLS := eco/edge_seen.cells
+METAL_MAP := $(METAL_DIR)/map
+METAL_LAYOUT := $(METAL_DIR)/final
+METAL_START := $(BUILD_DIR)/final/final.odb
+SPARE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+metal-map: $(METAL_DIR)/metal_map/metal_map.v
+metal-proof: $(METAL_DIR)/proof/passed
+metal-layout: $(METAL_LAYOUT)/final.gds
+
+$(METAL_DIR)/release_1.4.checked: $(BUILD_DIR)/final/final.odb eco/release_1.4.sha256
+	mkdir -p $(dir $@)
+	sha256sum -c eco/release_1.4.sha256 || { echo "FAIL release 1.4's final layout was not rebuilt unchanged"; exit 1; }
+	touch $@
+
+$(METAL_MAP)/inputs.sha256: $(METAL_DIR)/release_1.4.checked FORCE
+	$(call stamp,$(BUILD_DIR)/final/final.def $(METAL_CELLS) scripts/metal_map.py)
+
+$(METAL_MAP)/map.tcl: $(METAL_MAP)/inputs.sha256
+	python3 scripts/metal_map.py --def $(BUILD_DIR)/final/final.def --lef $(SPARE_LEFS) --patch $(METAL_CELLS) \
+	    --tcl $@ --used $(METAL_MAP)/used.tsv --registers $(METAL_MAP)/registers.tsv --report $(METAL_MAP)/map.txt
+
+METAL_STAGE_ENV = BUILD_DIR=$(METAL_DIR) METAL_START=$(METAL_START) METAL_EDITS=$(METAL_MAP)/map.tcl \
+    METAL_USED=$(METAL_MAP)/used.tsv METAL_LAYOUT=$(METAL_LAYOUT) METAL_PROVED=$(METAL_DIR)/metal_map/metal_map.v
+
+$(METAL_DIR)/metal_map/inputs.sha256: $(METAL_MAP)/map.tcl FORCE
+	$(call stamp,$(METAL_MAP)/map.tcl flow/metal_map.tcl flow/setup.tcl flow/backend.tcl $(COMMON_INPUTS))
+
+$(METAL_DIR)/metal_map/metal_map.v: $(METAL_DIR)/metal_map/inputs.sha256
+	rm -f $@
+	$(METAL_STAGE_ENV) $(call ROUTER,flow/metal_map.tcl,$(METAL_DIR)/metal_map/metal_map.log) > /dev/null
+	flow/check_log.sh $(METAL_DIR)/metal_map/metal_map.log
+	test -s $@
+
+# REGISTER_MAP names another map, for a bad input.
+REGISTER_MAP ?= $(METAL_MAP)/registers.tsv
+METAL_PROOF ?= $(METAL_DIR)/proof
+$(METAL_DIR)/proof/passed: $(METAL_DIR)/metal_map/metal_map.v $(METAL_SYNTH) scripts/register_map.py
+	rm -f $@
+	mkdir -p $(METAL_PROOF)
+	python3 scripts/register_map.py $< $(METAL_PROOF)/mapped.v --map $(REGISTER_MAP) --reference $(METAL_SYNTH)
+	python3 scripts/scan_cut.py $(METAL_PROOF)/mapped.v $(METAL_PROOF)/mapped_cut.v
+	DESIGN_FILE=design_metal.json BUILD_DIR=$(METAL_DIR) $(call EQUIVALENCE,$(METAL_PROOF)/mapped_cut.v,$(METAL_PROOF))
+	touch $@
+
+$(METAL_DIR)/metal_route/inputs.sha256: $(METAL_DIR)/proof/passed FORCE
+	$(call stamp,$(METAL_MAP)/map.tcl $(METAL_DIR)/metal_map/metal_map.v flow/metal_route.tcl flow/setup.tcl \
+	    flow/backend.tcl flow/extract.tcl flow/backend.mk $(FUNC_SDC) constraints/shift.sdc $(wildcard $(FLOW_HOOKS)/*.tcl) $(COMMON_INPUTS))
+
+$(METAL_LAYOUT)/final.odb: $(METAL_DIR)/metal_route/inputs.sha256
+	rm -f $@
+	$(METAL_STAGE_ENV) $(call ROUTER,flow/metal_route.tcl,$(METAL_DIR)/metal_route/metal_route.log) > /dev/null
+	flow/check_log.sh $(METAL_DIR)/metal_route/metal_route.log
+	test -s $@
+
+$(METAL_LAYOUT)/final.gds: $(METAL_LAYOUT)/final.odb flow/stream.py
+	$(call stream_gds,$(METAL_LAYOUT)/final.def)
 
 # checks
 early: $(BUILD_DIR)/place/place.odb

@@ -505,3 +505,62 @@ register's input, place the new cells in free sites with every placed cell
 locked, reroute the touched nets incrementally, refill, and repair only
 misses on extracted parasitics. Release 1.3's cone had 74 cells and was
 placed and routed in about two minutes without a repair.
+
+Metal-only ECO
+--------------
+
+Release 1.5 adds the edge-seen bit to release 1.4's routed layout in metal
+alone: every cell, fill cell and place stays, and the new logic is built from
+spares that release 1.4 left for it. The change is described once as RTL, in
+``eco/edge_seen_rtl.patch`` applied to a copy of the sources under ``build/``,
+and once as a netlist patch in the spare masters, ``eco/edge_seen.cells``,
+written by hand from the difference between the two RTL versions.
+
+The patch reuses the nets of release 1.4 that already carry a needed
+function. In ``res_out`` these are the inverted outputs of ``out_valid_q``,
+``status_q[7]`` and ``skid_valid_q``, the skid flag itself, the decodes of a
+beat count of 1 and of 2, and a net of the synchronized core reset. In
+``cfg_regs`` they are the decode of a STATUS address, the EXEC state, the
+write flag, data bit 2, the read condition in EXEC, the next state of
+``core_rdata_q[2]`` and a reset net. What is left to build is:
+
+  ============  =====  ==========================================================
+  unit          cells  function
+  ============  =====  ==========================================================
+  ``res_out``   5 + 1  valid edge status (NOR2), beat 1 (INV), header beat for
+                       either state of the skid register (AO32), the mark and
+                       the flop's next state (two AND3), ``edge_offered`` (SDFH),
+                       the take (NOR2)
+  ``cfg_regs``  6 + 1  STATUS address (INV), clear (AND4), held bit (NOR2), next
+                       state with the reset (AO32), ``edge_seen`` (SDFH), its
+                       true value (INV), read bit 2 (AO32)
+  ============  =====  ==========================================================
+
+That is 12 gates and two flops, against 100 gates and 6 flops of ``clk`` in
+reach of ``cfg_regs`` and 261 gates and 24 flops in reach of ``res_out``.
+Both flops run on the free ``clk`` and hold the register's value, so their
+QN gives its complement. The input D of ``core_rdata_q[2]`` moves from its
+old net to the new read gate, whose OR input takes that old net. No existing
+cell loses its function.
+
+The patch changes the pins of 35 nets: the 12 new nets, 14 design nets that
+gain a load (one of them also loses the moved input), the outputs of the two
+flops, and 7 tie nets of the four groups used, which lose loads. The detailed
+router may move a neighbouring net to clear a rule next to a new wire, and
+one such net for each changed net is allowed, so the bound on rerouted nets
+is 70.
+
+``scripts/metal_map.py`` binds each patch cell to a free spare of its master
+inside the unit's reach (15 um from a placed cell of the unit) and nearest to
+the cells at the other ends of its nets, never a spare named in the list of
+earlier changes, and never a ring group's flop for a ``clk`` register. It
+writes the edits, the spares used and the register map (spare, register,
+phase). The stage ``metal_map`` applies the edits to a copy of
+``build/fennel_lfe/final/final.odb``, after the final DEF and netlist are
+checked against ``eco/release_1.4.sha256``. The edited netlist, with each
+spare flop renamed after its register as the resynthesized patched RTL names
+it, is proved equal to the patched RTL before any wire is routed
+(``make metal-proof``). The stage ``metal_route`` makes the same edits in a
+new session, checks that the netlist equals the proved one, and routes the
+changed nets incrementally with every cell, fill cell and other wire held
+where the router allows. No repair runs.

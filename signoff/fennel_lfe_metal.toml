@@ -30,7 +30,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 70
 
 [[mode]]
 name = "func"
