@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: metal-source metal-synth metal-map metal-proof metal-layout eco-synth eco-cone eco-layout eco-picture synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-spares check-sdc unit bench gate-monitor picture clean FORCE
+.PHONY: metal-source metal-synth metal-map metal-proof prove-map metal-layout eco-synth eco-cone eco-layout eco-picture synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-spares check-sdc unit bench gate-monitor picture clean FORCE
 
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
@@ -89,16 +89,17 @@ runs/layout_spares.png: $(BUILD_DIR)/final/final.gds scripts/mark_picture.py
 	python3 scripts/mark_picture.py --gds $(BUILD_DIR)/final/final.gds --def $(BUILD_DIR)/final/final.def \
 	    --cells spare_ --detail-cells spare_ring --out $@ --detail runs/layout_spares_ring.png
 
-# every spare cell with its kind, place and clock, for the mapping of a metal-only change
-runs/spares.tsv: $(BUILD_DIR)/final/final.odb scripts/check_spares.py
-	python3 scripts/check_spares.py $(BUILD_DIR)/final/final.def --table $@ > $(BUILD_DIR)/final/spares.log \
-	    || { cat $(BUILD_DIR)/final/spares.log; exit 1; }
+# every spare cell of release 1.5 with its kind, place, clock and use, for the next metal-only change
+runs/spares.tsv: $(METAL_LAYOUT)/final.odb $(METAL_MAP)/used.tsv scripts/check_spares.py
+	python3 scripts/check_spares.py $(METAL_LAYOUT)/final.def --used $(METAL_MAP)/used.tsv --table $@ \
+	    > $(METAL_LAYOUT)/spares.log || { cat $(METAL_LAYOUT)/spares.log; exit 1; }
 
 # sign-off of the final layout
-# One layout serves both grades. Each grade's configuration names its design file, whose first clock sets
-# the period of the bench and of the power runs.
+# Release 1.5 is release 1.4's layout with the metal-only ECO, signed off in both grades. Each grade's
+# configuration names its design file, whose first clock sets the period of the bench and of the power runs.
 GRADES := fennel_lfe fennel_lfe_1000
-SIGNOFF_GRADES ?= $(GRADES)
+METAL_GRADES := fennel_lfe_metal fennel_lfe_metal_1000
+SIGNOFF_GRADES ?= $(METAL_GRADES)
 # the design file that a grade's configuration names, for a shell loop over $$grade
 GRADE_DESIGN = sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$$grade.toml
 # standard-cell energy over the workload's window: release 1.1 drew 1,771 nJ, and either grade may take 10% more
@@ -106,15 +107,22 @@ MAX_ENERGY_NJ := 1948
 # SIGNOFF_FLAGS passes --record after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 # The own checks judge CHECK_LAYOUT, a folder with one netlist (.v), one DEF and one slow SPEF. Its netlist
-# must equal CHECK_GOLDEN, or with no golden, the RTL of the first design file once the scan chains are cut.
+# must equal the RTL of the first design file once the scan chains are cut and each spare flop of
+# CHECK_REGISTER_MAP takes its register's name from CHECK_SYNTH, with the hints of CHECK_SYNTH's folder.
 # Each NAME=FILE of CHECK_DESIGNS gives a design file and the name of its outputs, and the first also gives
-# the RTL of the four-state run.
-CHECK_LAYOUT ?= $(BUILD_DIR)/final
-CHECK_GOLDEN ?=
+# the RTL of the four-state run. CHECK_USED lists the spares that the layout uses.
+CHECK_LAYOUT ?= $(METAL_LAYOUT)
+CHECK_REGISTER_MAP ?= $(METAL_MAP)/registers.tsv
+CHECK_SYNTH ?= $(METAL_SYNTH)
+CHECK_USED ?= $(METAL_MAP)/used.tsv
 CHECK_DESIGNS ?= $(foreach grade,$(SIGNOFF_GRADES),$(grade)=$(shell grade=$(grade); $(GRADE_DESIGN)))
+# the mask layers that a metal-only change may re-cut
+METAL_MASKS := M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6
 # Every check runs, and the target fails afterwards if any of them failed.
-signoff: $(BUILD_DIR)/final/final.gds runs/layout.png runs/layout_spares.png
+signoff: $(BUILD_DIR)/final/final.gds runs/layout.png runs/layout_spares.png $(METAL_DIR)/release_1.4.checked \
+    $(METAL_LAYOUT)/final.gds runs/layout_metal.png runs/spares.tsv
 	status=0; \
+	sha256sum -c eco/release_1.4.sha256 || { echo "FAIL release 1.4's final layout was not rebuilt unchanged"; status=1; }; \
 	for grade in $(SIGNOFF_GRADES); do \
 	    signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-$$grade || status=1; \
 	done; \
@@ -126,18 +134,18 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png runs/layout_spares.png
 	done; \
 	echo "own checks of $${layout[*]}"; \
 	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan/floorplan.def --placed $${layout[1]} || status=1; \
-	python3 scripts/check_spares.py $${layout[1]} || status=1; \
+	python3 scripts/check_spares.py $${layout[1]} --used $(CHECK_USED) --table $(dir $(CHECK_LAYOUT:/=))spares.tsv || status=1; \
+	python3 scripts/mask_diff.py --before $(BUILD_DIR)/final/final.gds --after $(CHECK_LAYOUT)/final.gds --top $(DESIGN) \
+	    --allow $(METAL_MASKS) || status=1; \
 	python3 scripts/check_gating.py $${layout[0]} || status=1; \
 	python3 scripts/check_vt.py $${layout[0]} || status=1; \
 	first=$(firstword $(CHECK_DESIGNS)); DESIGN_FILE=$${first#*=} tools/xstate.sh || status=1; \
 	tools/scan_shift.sh $${layout[0]} || status=1; \
 	work=$(dir $(CHECK_LAYOUT:/=))equivalence-layout; \
-	if [ -n "$(CHECK_GOLDEN)" ]; then \
-	    $(call LAYOUT_EQUIVALENCE,$(CHECK_GOLDEN),$${layout[0]},$$work) || status=1; \
-	else \
-	    mkdir -p $$work && python3 scripts/scan_cut.py $${layout[0]} $$work/final_cut.v \
-	        && DESIGN_FILE=$${first#*=} $(call EQUIVALENCE,$$work/final_cut.v,$$work) || status=1; \
-	fi; \
+	mkdir -p $$work && python3 scripts/register_map.py $${layout[0]} $$work/final_mapped.v --map $(CHECK_REGISTER_MAP) \
+	        --reference $(CHECK_SYNTH) \
+	    && python3 scripts/scan_cut.py $$work/final_mapped.v $$work/final_cut.v \
+	    && DESIGN_FILE=$${first#*=} BUILD_DIR=$(dir $(CHECK_SYNTH:/=)).. $(call EQUIVALENCE,$$work/final_cut.v,$$work) || status=1; \
 	for entry in $(CHECK_DESIGNS); do \
 	    name=$$(basename $${entry%%=*} .json); \
 	    design=$${entry#*=}; \
@@ -150,23 +158,30 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png runs/layout_spares.png
 	done; \
 	exit $$status
 
+# picture of release 1.5 with the used spares and the new nets marked
+runs/layout_metal.png: $(METAL_LAYOUT)/final.gds scripts/mark_picture.py $(METAL_MAP)/map.tcl
+	python3 scripts/mark_picture.py --gds $(METAL_LAYOUT)/final.gds --def $(METAL_LAYOUT)/final.def \
+	    --cells $$(tail -n +2 $(METAL_MAP)/used.tsv | cut -f1 | paste -sd,) --nets edge_ \
+	    --out $@ --detail runs/layout_metal_detail.png
+
 # hand-off views
-# Each grade gets the full set in a folder of its own, from the one layout and the grade's period. Each corner's Liberty is written in a session of its own, because
+# Release 1.5's views come from the ECO'd layout. Each grade gets the full set in a folder of its own, from
+# the one layout and the grade's period. Each corner's Liberty is written in a session of its own, because
 # with several corners loaded the timing model takes the slow clock-to-output at every corner. The kit has
 # one set of extraction rules, so the three corners' SPEF files are equal in content.
 VIEWS_ROOT := build/views
-VIEWS_DIR ?= $(VIEWS_ROOT)/$(DESIGN)_1000
+VIEWS_DIR ?= $(VIEWS_ROOT)/$(DESIGN)_metal_1000
 VIEW_CORNERS := slow typical fast
 # outline, pins and macro placement of release 1.1, which every release keeps
 OUTLINE := flow/outline.tsv
-views: $(BUILD_DIR)/final/final.gds
+views: $(METAL_LAYOUT)/final.gds
 	rm -rf $(VIEWS_ROOT)
-	for grade in $(GRADES); do \
+	for grade in $(METAL_GRADES); do \
 	    design=$$($(GRADE_DESIGN)); \
 	    period=$$(python3 -c 'import json, sys; print(round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"]))' "$$design"); \
 	    echo "views of $$grade at $$period ps"; \
-	    $(MAKE) --no-print-directory grade-views VIEWS_DIR=$(VIEWS_ROOT)/$$grade CORE_PERIOD_PS=$$period; \
-	    python3 scripts/check_lef.py --lef $(VIEWS_ROOT)/$$grade/$(DESIGN).lef --def $(BUILD_DIR)/final/final.def \
+	    $(MAKE) --no-print-directory grade-views VIEWS_DIR=$(VIEWS_ROOT)/$$grade CORE_PERIOD_PS=$$period BUILD_DIR=$(METAL_DIR); \
+	    python3 scripts/check_lef.py --lef $(VIEWS_ROOT)/$$grade/$(DESIGN).lef --def $(METAL_LAYOUT)/final.def \
 	        --reference $(OUTLINE); \
 	done
 
@@ -343,16 +358,22 @@ $(METAL_DIR)/metal_map/metal_map.v: $(METAL_DIR)/metal_map/inputs.sha256
 	flow/check_log.sh $(METAL_DIR)/metal_map/metal_map.log
 	test -s $@
 
-# REGISTER_MAP names another map, for a bad input.
+# REGISTER_MAP and METAL_PROOF name another map and folder, for a bad input.
 REGISTER_MAP ?= $(METAL_MAP)/registers.tsv
 METAL_PROOF ?= $(METAL_DIR)/proof
-$(METAL_DIR)/proof/passed: $(METAL_DIR)/metal_map/metal_map.v $(METAL_SYNTH) scripts/register_map.py
+$(METAL_DIR)/proof/passed: $(METAL_DIR)/metal_map/metal_map.v $(METAL_SYNTH) $(METAL_MAP)/registers.tsv scripts/register_map.py
 	rm -f $@
-	mkdir -p $(METAL_PROOF)
-	python3 scripts/register_map.py $< $(METAL_PROOF)/mapped.v --map $(REGISTER_MAP) --reference $(METAL_SYNTH)
-	python3 scripts/scan_cut.py $(METAL_PROOF)/mapped.v $(METAL_PROOF)/mapped_cut.v
-	DESIGN_FILE=design_metal.json BUILD_DIR=$(METAL_DIR) $(call EQUIVALENCE,$(METAL_PROOF)/mapped_cut.v,$(METAL_PROOF))
+	$(MAKE) --no-print-directory prove-map REGISTER_MAP=$(METAL_MAP)/registers.tsv METAL_PROOF=$(METAL_DIR)/proof
 	touch $@
+
+prove-map:
+	mkdir -p $(METAL_PROOF)
+	python3 scripts/register_map.py $(METAL_DIR)/metal_map/metal_map.v $(METAL_PROOF)/mapped.v --map $(REGISTER_MAP) \
+	    --reference $(METAL_SYNTH)
+	python3 scripts/scan_cut.py $(METAL_PROOF)/mapped.v $(METAL_PROOF)/mapped_cut.v
+	DESIGN_FILE=design_metal.json BUILD_DIR=$(METAL_DIR) $(call EQUIVALENCE,$(METAL_PROOF)/mapped_cut.v,$(METAL_PROOF)) \
+	    || { echo "FAIL mapped netlist against the patched RTL with the register map $(REGISTER_MAP)"; exit 1; }
+	echo "PASS mapped netlist against the patched RTL with the register map $(REGISTER_MAP)"
 
 $(METAL_DIR)/metal_route/inputs.sha256: $(METAL_DIR)/proof/passed FORCE
 	$(call stamp,$(METAL_MAP)/map.tcl $(METAL_DIR)/metal_map/metal_map.v flow/metal_route.tcl flow/setup.tcl \
@@ -400,15 +421,16 @@ unit:
 	tests/unit/run.sh
 
 # Coverage, mutants and the planted faults do not depend on the period, so the faster grade runs its bench
-# alone.
-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants,faults --out build/signoff-bench
-	signoff run signoff/$(DESIGN)_1000.toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench-1000
+# alone. Only the metal configurations' RTL and bench can change.
+bench: metal-source
+	signoff run signoff/$(DESIGN)_metal.toml -j $(THREADS) --only lock,design,bench,coverage,mutants,faults --out build/signoff-bench
+	signoff run signoff/$(DESIGN)_metal_1000.toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench-1000
 
 gate-monitor:
 	tests/checks/gate_monitor.sh
 
-ci: bench gate-monitor place equivalence early check-floorplan check-spares
+# The mapping step's proof needs release 1.4's routed layout, which takes most of the run.
+ci: bench gate-monitor metal-proof check-floorplan check-spares
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff-* build/power-* build/gate_monitor-* build/sram_activity-* $(VIEWS_ROOT)

@@ -11,11 +11,13 @@ reviewed in the same way (CG-1 to CG-5). The power changes of release 1.1
 were reviewed from a written plan of them in the same way (PW-1 to PW-6), and
 so was the plan of the 1,000 MHz grade of release 1.2 (SG-1 to SG-5). The
 edge flag ECO of release 1.3 was reviewed from its written plan as well (EC-1
-to EC-5), and so was the spare-cell layout of release 1.4 (SP-1 to SP-5).
+to EC-5), and so were the spare-cell layout of release 1.4 (SP-1 to SP-5)
+and the metal-only ECO of release 1.5 (MO-1 to MO-4).
 
 Bench runs are those of ``tb/fennel_lfe_tb.sv``, selected by ``+test=NAME``.
 For the EC rows they were those of release 1.3's patched copy, whose patches
-now stand in the sources.
+now stand in the sources, and for the MO rows those of release 1.5's patched
+copy under ``build/fennel_lfe_metal/source``.
 
   =====  ==============================================  ========  ===============================================  ================================
   id     failing case                                    severity  fix                                              covered by
@@ -185,4 +187,27 @@ now stand in the sources.
          spare, an unlisted crossing, or move a flop to            chain 7's ring-domain segment ahead of its       ``u_ring_node``, its bad input
          ``ring_clk`` into a core chain without a                  lockup latch                                     with a ring group removed, and
          lockup latch                                                                                               the scan shift through chain 7
+  MO-1   The equivalence can't pair a flop built from a  high      The mapping writes a register map (spare, RTL    ``make metal-proof`` before the
+         spare. The spare keeps its release 1.4 name               register, phase). The mapped netlist, each       route, the sign-off's ``equiv``
+         and gives only QN, the resynthesized RTL names            spare flop renamed after its register as the     and ``rtl`` on the ECO'd layout,
+         the register after the RTL, and left unpaired             resynthesized patched RTL names it, is proved    the own equivalence of the final
+         each becomes a free input, so the next state              equal to the patched RTL before any route, and   netlist with the map, and the
+         of ``core_rdata_q[2]`` differs on a correct               the final netlist again by the own check         proof seen to fail in
+         ECO                                                                                                        ``tests/checks/run.sh`` with the
+                                                                                                                    map's phase inverted
+  MO-2   A header stalled with the skid register full    high      The header is marked from the beat count and     bench ``edge_seen``: headers
+         is not marked. The count runs one or two beats            the skid register together: a count of 1 with    stalled one and several cycles,
+         ahead of the output register, so a mark from a            it empty, or 2 with it full                      also with the skid register
+         count of 1 never fires and one from 2 alone                                                                full, and the planted fault
+         fires on beat 1, whose bit 39 is LL bit 7                                                                  ``edge_header_without_skid`` in
+                                                                                                                    both metal configurations
+  MO-3   The set path makes a spare flop a capture       medium    The take is read from ``res_out``'s registered   the sign-off's port budgets and
+         register of ``m_axis_tready``, a port register            state: ``edge_offered`` holds an edge header in  slack on the ECO'd layout at
+         on x1 spares behind a clock branch that metal             the output register, and ``edge_seen`` is set    both grades, and the bench's
+         cannot change                                             once it was offered and is no longer.            stalled-header cases
+                                                                   ``m_axis_tready`` reaches no new register
+  MO-4   An event held in a new flop survives a core     medium    Both new registers take the synchronized core    bench ``edge_seen``: a one-cycle
+         reset. A spare flop has no reset pin, so a                reset in their D logic, and the interface lists  core reset with an edge header
+         header taken at the reset's edge sets the bit             the meeting: a header taken at the edge where    taken at its last moving edge
+         again after a one-cycle reset                             the reset acts does not set the bit
   =====  ==============================================  ========  ===============================================  ================================

@@ -174,8 +174,10 @@ Registers
   address  name          reset     fields
   =======  ============  ========  ==========================================
   0x0000   CONTROL       0x1       [0] hold
-  0x0001   STATUS        (read)    [0] idle: hold is set and no fit is
-                                   running; [1] the core holds a window
+  0x0001   STATUS        0x0 in    [0] idle: hold is set and no fit is
+                         [2]       running (read); [1] the core holds a
+                                   window (read); [2] edge seen, write one
+                                   to clear (release 1.5, metal-only ECO)
   0x0002   LIMITS        see       [7:0] iteration limit for one emitter,
                          right     [15:8] for two, [23:16] for three (10
                                    each); [25:24] maximum number of emitters
@@ -193,9 +195,30 @@ Registers
   0x10FF                           0x1000
   =======  ============  ========  ==========================================
 
-Unused fields read as zero and are ignored on write. STATUS ignores writes
-and takes them. A core reset returns every register but TABLE to its reset
-value.
+Unused fields read as zero and are ignored on write. STATUS takes writes and
+ignores every bit but bit 2. A core reset returns every register but TABLE to
+its reset value.
+
+Edge seen
+~~~~~~~~~
+
+STATUS bit 2 tells polling software that at least one result with an
+emitter on the window's edge has left since it last looked, so that it need
+not parse every result. The bit is set once the header beat of a result whose
+status bit 7 is set has been taken on the result stream (``m_axis_tvalid``
+and ``m_axis_tready`` high), and stays set until a core reset or a STATUS
+write with data bit 2 set clears it. The reset notice and results with codes
+1, 2, 8 and 9 never set it. Reads have no side effect, because a read that
+the node refuses on its time-out may still be performed by the core. A write
+with bit 2 clear changes nothing, and a ring reset leaves the bit as it is.
+
+The core performs each register request in one ``clk`` cycle, its execute
+cycle: a read returns the values held in that cycle, and a write takes effect
+at the edge that ends it. A header taken at ``clk`` edge E (the beat moves at
+E) sets the bit at edge E + 1. A read whose execute cycle begins at E + 1 or
+later returns it set, and one whose execute cycle begins at E or earlier does
+not. The bit was added to release 1.4's layout as a metal-only ECO, in
+release 1.5.
 
 Hold and table access
 ~~~~~~~~~~~~~~~~~~~~~
@@ -284,4 +307,20 @@ describe the present design.
                                     back.
   ring reset, streams               Neither stream sees a ring reset, and the
                                     settings and the table keep their values.
+  edge header taken, STATUS read    A header taken at edge E is seen by a read
+                                    whose execute cycle begins at E + 1 or
+                                    later. A header that is offered but not
+                                    yet taken, also while the skid register
+                                    holds the next beat, does not set the bit.
+  edge header taken, STATUS clear   The set wins. A header taken at the edge
+                                    where the clearing write's execute cycle
+                                    begins leaves the bit set after the write.
+                                    One taken an edge earlier sets the bit
+                                    before the write, which clears it.
+  core reset, edge header taken     The bit is cleared. A header taken at the
+                                    edge where the synchronized reset acts, or
+                                    at the edge before it, does not set the bit
+                                    afterwards, and neither does one that the
+                                    reset withdraws.
+  ring reset, edge seen             The bit keeps its value.
   ================================  ============================================

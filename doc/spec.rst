@@ -178,7 +178,10 @@ A trial that is not kept also ends the sequence.
 The result reports the kept model. From release 1.3 its status carries the
 edge flag (bit 7, see :doc:`interface`) when the code is 0 and the x or y of
 a kept emitter is +0 or 8.0, where the position clamp holds an emitter whose
-true centre lies outside the window.
+true centre lies outside the window. From release 1.5, a metal-only ECO,
+STATUS bit 2 (edge seen) records that the header of such a result has been
+taken on the result stream, until a core reset or a STATUS write with bit 2
+set clears it (see :doc:`interface` for the cycles).
 
 Units
 -----
@@ -511,7 +514,25 @@ Metal-only ECO
 
 Release 1.5 adds the edge-seen bit to release 1.4's routed layout in metal
 alone: every cell, fill cell and place stays, and the new logic is built from
-spares that release 1.4 left for it. The change is described once as RTL, in
+spares that release 1.4 left for it.
+
+Two registers on the free ``clk`` hold the bit. ``edge_offered`` in
+``res_out`` is 1 in the cycle after one in which the output register held
+the header of a result whose status bit 7 is set. The output register holds
+a header when it is valid and the beat count is 1 with the skid register
+empty, or 2 with it full, since the count counts beats that left the record
+and runs one beat ahead of the output register, two with the skid register
+full. A result with bit 7 has at least one emitter, so its record cannot be
+replaced while its header waits. ``edge_seen`` in ``cfg_regs`` is set in the
+cycle after ``edge_offered`` was 1 while the header is no longer in the
+output register, which only a take or a core reset can cause, and it is
+cleared by a STATUS write with data bit 2 set unless it is set in the same
+cycle. ``m_axis_tready`` reaches neither register, so the port registers and
+their budgets stay as they were. Both registers take the synchronized core
+reset in their D logic, because a spare flop has no reset pin, and the reset
+term also drops a take at the reset's own edge.
+
+The change is described once as RTL, in
 ``eco/edge_seen_rtl.patch`` applied to a copy of the sources under ``build/``,
 and once as a netlist patch in the spare masters, ``eco/edge_seen.cells``,
 written by hand from the difference between the two RTL versions.

@@ -49,8 +49,8 @@ set new_pins [get_pins -of_objects [get_cells [lmap line [split [string trim [ex
     set line
 }]]]
 timing_reports $stage
-report_to $stage patch_setup {report_checks -path_delay max -corner slow -through $new_pins -group_path_count 10 -digits 1}
-report_to $stage patch_hold {report_checks -path_delay min -corner fast -through $new_pins -group_path_count 10 -digits 1}
+report_to $stage patch_setup [list report_checks -path_delay max -corner slow -through $new_pins -group_path_count 10 -digits 1]
+report_to $stage patch_hold [list report_checks -path_delay min -corner fast -through $new_pins -group_path_count 10 -digits 1]
 report_to $stage placement {check_placement -verbose}
 set figures [timing_figures]
 dict set figures touched_nets [llength $touched]

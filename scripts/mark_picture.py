@@ -8,7 +8,8 @@ import klayout.lay as lay
 parser = argparse.ArgumentParser()
 parser.add_argument("--gds", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
-parser.add_argument("--cells", required=True, help="name prefix of the cells to mark")
+parser.add_argument("--cells", required=True, help="name prefixes of the cells to mark, separated by commas")
+parser.add_argument("--nets", help="name prefix of the nets whose wires are drawn")
 parser.add_argument("--out", required=True)
 parser.add_argument("--detail", required=True)
 parser.add_argument("--detail-cells", help="name prefix of the cells that the detail frames (default: --cells)")
@@ -28,8 +29,28 @@ def placed(prefix):
     return found
 
 
-places = placed(args.cells)
-framed = placed(args.detail_cells) if args.detail_cells else places
+def wires(prefix):
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    paths = []
+    for entry in section.split(";"):
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        if not name or not name.group(1).startswith(prefix):
+            continue
+        for segment in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+            points = []
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)[^)]*\)", segment):
+                last = points[-1] if points else (0, 0)
+                points.append((last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units))
+            if len(points) > 1:
+                paths.append(points)
+    if not paths:
+        sys.exit(f"FAIL picture: no routed net named {prefix}* in {args.def_file}")
+    return paths
+
+
+places = [place for prefix in args.cells.split(",") for place in placed(prefix)]
+framed = [place for prefix in args.detail_cells.split(",") for place in placed(prefix)] if args.detail_cells else places
+routes = wires(args.nets) if args.nets else []
 
 view = lay.LayoutView()
 view.set_config("background-color", "#000000")
@@ -58,6 +79,13 @@ def mark(size):
         marker.frame_color = 0xff2020
         marker.line_width = 2
         markers.append(marker)
+    for points in routes:
+        marker = lay.Marker(view)
+        marker.set(db.DPath([db.DPoint(x, y) for x, y in points], size / 8))
+        marker.color = 0x30ff30
+        marker.frame_color = 0x30ff30
+        marker.line_width = 1
+        markers.append(marker)
     return markers
 
 
@@ -80,4 +108,4 @@ del markers
 markers = mark(0.6)
 height = int(args.width * (top - bottom) / (right - left))
 view.save_image(args.detail, args.width, height)
-print(f"marked {len(places)} cells")
+print(f"marked {len(places)} cells and {len(routes)} wire paths")
