@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Spare cell groups of a placed or routed DEF: their ties, clocks and scan enables, and what each unit has in reach."""
+"""Spare cell groups of a placed or routed DEF: their ties, clocks and scan enables, the spares a change has used, and
+what each unit has in reach."""
 
 import argparse
 import collections
 import hashlib
+import math
 import os
 import re
 import sys
@@ -22,6 +24,8 @@ SUPPORT_MASTERS = {"buf": "BUF", "hold": "HB", "flop": "SDF", "tielo": "TIELO", 
 TIE = re.compile(r"^TIE(LO|HI)")
 ENABLE_BUFFER = re.compile(r"^(BUF|HB)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+CHAIN_BUFFER = re.compile(r"^(BUF|INV|HB)")
+USED_COLUMNS = ("spare", "master", "patch_cell")
 REACH = 15.0
 MAX_DEPTH = 64
 
@@ -147,26 +151,64 @@ class Layout:
         left, bottom, right, top = footprint(self.components[name], self.sizes)
         return (left + right) / 2, (bottom + top) / 2
 
-    def regions(self):
-        boxes = {}
+    def unit_cells(self):
+        cells = collections.defaultdict(list)
         for name, entry in self.components.items():
             unit = unit_of(name)
-            if unit is None or entry[1] is None:
-                continue
-            left, bottom, right, top = footprint(entry, self.sizes)
-            box = boxes.get(unit, (left, bottom, right, top))
-            boxes[unit] = (min(box[0], left), min(box[1], bottom), max(box[2], right), max(box[3], top))
-        return boxes
+            if unit is not None and entry[1] is not None:
+                cells[unit].append(footprint(entry, self.sizes))
+        return cells
 
-    def spares_near(self, box, reach):
-        left, bottom, right, top = box
-        near = []
-        for name in self.components:
-            if SPARE.match(name):
-                x, y = self.centre(name)
-                if left - reach <= x <= right + reach and bottom - reach <= y <= top + reach:
-                    near.append(name)
+    def reach(self, names, radius):
+        """Units with a placed cell within radius of each spare's centre, by a grid of buckets radius wide."""
+        size = max(radius, 1.0)
+        buckets = collections.defaultdict(lambda: collections.defaultdict(list))
+        for unit, boxes in self.unit_cells().items():
+            for box in boxes:
+                for column in range(math.floor(box[0] / size), math.floor(box[2] / size) + 1):
+                    for row in range(math.floor(box[1] / size), math.floor(box[3] / size) + 1):
+                        buckets[column, row][unit].append(box)
+        near = collections.defaultdict(set)
+        for name in names:
+            x, y = self.centre(name)
+            found = set()
+            for column in range(math.floor((x - radius) / size), math.floor((x + radius) / size) + 1):
+                for row in range(math.floor((y - radius) / size), math.floor((y + radius) / size) + 1):
+                    for unit, boxes in buckets.get((column, row), {}).items():
+                        if unit not in found and any(
+                                math.hypot(max(left - x, 0.0, x - right), max(bottom - y, 0.0, y - top)) <= radius
+                                for left, bottom, right, top in boxes):
+                            found.add(unit)
+            for unit in found:
+                near[unit].add(name)
         return near
+
+    def chain_loads(self, net):
+        """Loads behind a net across buffers, inverters and lockup latches: scan inputs and scan_out ports apart from the rest."""
+        chain, other = [], []
+        seen = {net}
+        pending = [net] if net else []
+        while pending:
+            current = pending.pop()
+            for inst, pin in self.nets.get(current, []):
+                master = self.components.get(inst, ("",))[0]
+                if inst == "PIN":
+                    (chain if pin.startswith("scan_out") else other).append(f"port {pin}")
+                    continue
+                if self.directions.get(master, {}).get(pin) == "OUTPUT":
+                    continue
+                if pin == "SI" and FLOP.match(master):
+                    chain.append(f"{inst}/{pin}")
+                elif (CHAIN_BUFFER.match(master) and self.inputs(master) == [pin]) or \
+                        (pin == "D" and master.startswith("DLL") and inst.startswith("scan_lockup")):
+                    for output in self.outputs(master):
+                        following = self.pins[inst].get(output)
+                        if following and following not in seen:
+                            seen.add(following)
+                            pending.append(following)
+                else:
+                    other.append(f"{inst}/{pin}")
+        return chain, other
 
 
 def tie_fault(layout, group, net):
@@ -186,6 +228,59 @@ def fits(kind, master):
         and not CLOCK_GATE.match(master)
 
 
+def group_clock(group):
+    return "ring_clk" if group.startswith("spare_ring") else "clk"
+
+
+def changes(layout, spares, name):
+    """Inputs off the group's ties and outputs with loads, which set a spare apart from an unused one."""
+    group, kind, master = spares[name]
+    inputs, outputs = [], []
+    for pin in ["D"] if kind == "flop" else layout.inputs(master):
+        fault = tie_fault(layout, group, layout.pins[name].get(pin))
+        if fault:
+            inputs.append(f"{name}/{pin} {fault}")
+    for pin in layout.outputs(master):
+        net = layout.pins[name].get(pin)
+        others = [(inst, load) for inst, load in layout.nets.get(net, []) if (inst, load) != (name, pin)]
+        if kind == "flop":
+            loads = layout.chain_loads(net)[1]
+        elif kind in ("tielo", "tiehi"):
+            loads = [f"{inst}/{load}" for inst, load in others if spares.get(inst, (None,))[0] != group]
+        else:
+            loads = [f"{inst}/{load}" for inst, load in others]
+        if loads:
+            outputs.append(f"{name}/{pin} drives {' '.join(loads[:3])}" + (" and more" if len(loads) > 3 else ""))
+    return inputs, outputs
+
+
+def read_used(path):
+    used = {}
+    problems = []
+    with open(path) as stream:
+        lines = [(number, line.rstrip("\n")) for number, line in enumerate(stream, 1)]
+    lines = [(number, line) for number, line in lines if line.strip() and not line.startswith("#")]
+    if not lines or tuple(lines[0][1].split("\t")) != USED_COLUMNS:
+        return used, [f"the header is not {' '.join(USED_COLUMNS)}"]
+    patch_cells = set()
+    for number, line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(USED_COLUMNS) or not all(fields):
+            problems.append(f"line {number} has not {len(USED_COLUMNS)} fields")
+        elif fields[0] in used:
+            problems.append(f"line {number} lists {fields[0]} again")
+        elif fields[2] in patch_cells:
+            problems.append(f"line {number} maps patch cell {fields[2]} again")
+        else:
+            used[fields[0]] = (fields[1], fields[2])
+            patch_cells.add(fields[2])
+    return used, problems
+
+
+def listing(items, limit=5):
+    return ", ".join(items[:limit]) + (f" and {len(items) - limit} more" if len(items) > limit else "")
+
+
 def project_path(path):
     relative = os.path.relpath(os.path.abspath(path), ROOT)
     return path if relative.startswith("..") else relative
@@ -201,6 +296,7 @@ def main():
     parser.add_argument("--min-flops", type=int, default=4)
     parser.add_argument("--min-block-gates", type=int, default=150)
     parser.add_argument("--table", help="TSV of every spare cell")
+    parser.add_argument("--used", metavar="FILE", help="TSV of the spares a change has used (spare, master, patch_cell)")
     args = parser.parse_args()
 
     lefs = args.lef or " ".join(os.environ.get(key, "") for key in ("TECH_LEF", "CELL_LEFS", "MACRO_LEFS")).split()
@@ -215,6 +311,13 @@ def main():
         return 1
     components = layout.components
     check = Check()
+    used = {}
+    if args.used:
+        try:
+            used, problems = read_used(args.used)
+        except (OSError, UnicodeDecodeError) as error:
+            used, problems = {}, [f"{type(error).__name__}: {error}"]
+        check.expect(not problems, f"{len(used)} used spares read from {args.used}", listing(problems))
 
     # reading
     parsed = {"COMPONENTS": len(components), "NETS": len(layout.nets)}
@@ -254,8 +357,28 @@ def main():
     gate_kinds = set(kinds)
     kinds += [kind for kind in SUPPORT_MASTERS if any(spare[1] == kind for spare in spares.values())]
 
+    # used spares
+    # A metal-only change keeps every master, so a used spare is still counted in its group with the listed master.
+    if args.used:
+        strangers = [f"{name} is {components[name][0] if name in components else 'not in the layout'}"
+                     for name, (master, _) in sorted(used.items())
+                     if name not in spares or spares[name][2] != master]
+        check.expect(not strangers, "every used spare is a spare cell of the layout with its listed master",
+                     listing(strangers))
+    unused = {name: spare for name, spare in spares.items() if name not in used}
+    differences = {name: changes(layout, spares, name) for name in spares}
+    if args.used:
+        untouched = sorted(name for name in used if name in spares and not any(differences[name]))
+        check.expect(not untouched, "every used spare differs from an unused one (an input off its group's ties "
+                     "or an output with a load)", listing(untouched))
+    print(f"{len(used)} of {len(spares)} spares used")
+
     # identical groups
-    contents = {group: collections.Counter(spares[name][2] for name in names) for group, names in groups.items()}
+    contents = {group: collections.Counter(unused[name][2] for name in names if name in unused)
+                for group, names in groups.items()}
+    for name, (master, _) in used.items():
+        if name in spares:
+            contents[spares[name][0]][master] += 1
     reference, _ = collections.Counter(frozenset(content.items()) for content in contents.values()).most_common(1)[0]
     reference = collections.Counter(dict(reference))
     differing = []
@@ -267,38 +390,39 @@ def main():
     check.expect(not differing, f"{len(groups)} groups of {sum(reference.values())} cells, each the same masters",
                  "; ".join(differing[:4]))
 
-    # ties and outputs
+    # ties and outputs of the unused spares
+    # A spare that differs from an unused one and is not listed fails here.
     loose = []
     driving = []
-    for name, (group, kind, master) in sorted(spares.items()):
-        if kind in ("flop", "tielo", "tiehi"):
-            continue
-        for pin in layout.inputs(master):
-            fault = tie_fault(layout, group, layout.pins[name].get(pin))
-            if fault:
-                loose.append(f"{name}/{pin} {fault}")
-        for pin in layout.outputs(master):
-            net = layout.pins[name].get(pin)
-            loads = [connection for connection in layout.nets.get(net, []) if connection != (name, pin)]
-            if loads:
-                driving.append(f"{name}/{pin} drives {' '.join(inst + '/' + load for inst, load in loads[:3])}")
-    check.expect(not loose, "every input of a spare gate, buffer or delay cell is on a tie of its own group",
-                 ", ".join(loose[:5]) + (f" and {len(loose) - 5} more" if len(loose) > 5 else ""))
-    check.expect(not driving, "every output of a spare gate, buffer or delay cell drives nothing",
-                 ", ".join(driving[:5]) + (f" and {len(driving) - 5} more" if len(driving) > 5 else ""))
+    tied = []
+    for name, (group, kind, master) in sorted(unused.items()):
+        inputs, outputs = differences[name]
+        if kind in ("tielo", "tiehi"):
+            tied += outputs
+        elif kind != "flop":
+            loose += inputs
+            driving += outputs
+    suffix = " (else listed as used)" if args.used else ""
+    check.expect(not loose, "every input of an unused spare gate, buffer or delay cell is on a tie of its own group"
+                 + suffix, listing(loose))
+    check.expect(not driving, "every output of an unused spare gate, buffer or delay cell drives nothing" + suffix,
+                 listing(driving))
+    check.expect(not tied, "every unused tie drives only its own group's spares" + suffix, listing(tied))
 
     # flops
     enable_tree = layout.enable_tree()
     clocks = {}
     untied = []
+    chained = []
     unenabled = []
     unclocked = []
     for name, (group, kind, master) in sorted(spares.items()):
         if kind != "flop":
             continue
-        fault = tie_fault(layout, group, layout.pins[name].get("D"))
-        if fault:
-            untied.append(f"{name}/D {fault}")
+        if name not in used:
+            inputs, outputs = differences[name]
+            untied += inputs
+            chained += outputs
         enable = layout.pins[name].get("SE")
         if enable not in enable_tree:
             unenabled.append(f"{name}/SE {'on ' + enable if enable else 'open'}")
@@ -307,49 +431,64 @@ def main():
             clocks[name] = source
         else:
             unclocked.append(f"{name}/CLK from {source}")
-    flop_count = sum(1 for spare in spares.values() if spare[1] == "flop")
-    check.expect(not untied, f"{flop_count} spare flops with D on a tie of their own group", ", ".join(untied[:5]))
+    flop_count = sum(1 for spare in unused.values() if spare[1] == "flop")
+    check.expect(not untied, f"{flop_count} unused spare flops with D on a tie of their own group" + suffix,
+                 listing(untied))
+    check.expect(not chained, "every unused spare flop's QN reaches only scan inputs and scan outputs" + suffix,
+                 listing(chained))
     check.expect(not unenabled, f"every spare flop's SE on the scan_en tree ({len(enable_tree)} nets)",
                  ", ".join(unenabled[:5]))
     check.expect(not unclocked, "every spare flop clocked from clk or ring_clk through buffers and inverters only",
                  ", ".join(unclocked[:5]))
+    strayed = sorted(f"{name} on {clock}" for name, clock in clocks.items() if clock != group_clock(spares[name][0]))
+    check.expect(not strayed, "every spare flop on its group's clock (ring_clk in the spare_ring groups, clk elsewhere)",
+                 listing(strayed))
     group_clocks = collections.defaultdict(set)
     for name, clock in clocks.items():
         group_clocks[spares[name][0]].add(clock)
-    split = sorted(group for group, found in group_clocks.items() if len(found) > 1)
-    check.expect(not split, "the flops of each group share one clock", ", ".join(split))
     ring_groups = sorted(group for group, found in group_clocks.items() if found == {"ring_clk"})
+    used_flops = sorted(name for name in used if spares.get(name, (None, None))[1] == "flop")
+    if used_flops:
+        unchained = []
+        for name in used_flops:
+            scan_input = layout.pins[name].get("SI")
+            if not layout.drivers.get(scan_input) and scan_input not in layout.ports.values():
+                unchained.append(f"{name}/SI {'on ' + scan_input + ' without a driver' if scan_input else 'open'}")
+            if not layout.chain_loads(layout.pins[name].get("QN"))[0]:
+                unchained.append(f"{name}/QN reaches no scan input or scan output")
+        check.expect(not unchained, f"{len(used_flops)} used spare flops still in their scan chains", listing(unchained))
 
     # units
-    regions = layout.regions()
     flop_clocks = collections.defaultdict(collections.Counter)
+    cell_counts = collections.Counter()
     for name, entry in components.items():
         unit = unit_of(name)
+        if unit and entry[1] is not None:
+            cell_counts[unit] += 1
         if unit and FLOP.match(entry[0]):
             flop_clocks[unit][layout.clock_source(layout.pins[name].get("CLK"), through_gates=True)] += 1
+    near = layout.reach(unused, args.reach)
     widths = {kind: max(len(kind), 3) for kind in kinds}
-    print(f"{'unit':<22} {'region (um)':<32} {'domain':<8} {'gates':>5} {'flops':>5}  "
+    print(f"unused spares within {args.reach:g} um of a placed cell of each unit")
+    print(f"{'unit':<22} {'cells':>6} {'domain':<8} {'gates':>5} {'clk flops':>9} {'ring_clk flops':>14}  "
           + " ".join(f"{kind:>{widths[kind]}}" for kind in kinds))
     rows = []
     for unit in UNITS:
-        if unit not in regions:
-            print(f"{unit:<22} {'no placed cells':<32}")
+        if not cell_counts[unit]:
+            print(f"{unit:<22} {0:>6} no placed cells")
             rows.append((unit, None, 0, 0, None))
             continue
-        box = regions[unit]
-        near = layout.spares_near(box, args.reach)
-        counts = collections.Counter(spares[name][1] for name in near)
+        counts = collections.Counter(spares[name][1] for name in near[unit])
         gates = sum(counts[kind] for kind in gate_kinds)
+        by_clock = collections.Counter(clocks.get(name) for name in near[unit])
         traced = {clock: count for clock, count in flop_clocks[unit].items() if clock in CLOCKS}
         domain = max(traced, key=traced.get) if traced else None
-        flops = sum(1 for name in near if clocks.get(name) == domain)
-        region = "({:.1f} {:.1f}) ({:.1f} {:.1f})".format(*box)
-        print(f"{unit:<22} {region:<32} {domain or '-':<8} {gates:>5} {flops:>5}  "
-              + " ".join(f"{counts[kind]:>{widths[kind]}}" for kind in kinds))
-        rows.append((unit, domain, gates, flops, flop_clocks[unit]))
+        print(f"{unit:<22} {cell_counts[unit]:>6} {domain or '-':<8} {gates:>5} {by_clock['clk']:>9} "
+              f"{by_clock['ring_clk']:>14}  " + " ".join(f"{counts[kind]:>{widths[kind]}}" for kind in kinds))
+        rows.append((unit, domain, gates, by_clock[domain] if domain else 0, flop_clocks[unit]))
 
     # block
-    block_gates = sum(1 for spare in spares.values() if spare[1] in gate_kinds)
+    block_gates = sum(1 for spare in unused.values() if spare[1] in gate_kinds)
     standard = sum(1 for entry in components.values() if entry[0] not in layout.blocks and not PHYSICAL.match(entry[0]))
     area = sum(layout.sizes[master][0] * layout.sizes[master][1] for _, _, master in spares.values())
     left, bottom, right, top = core_box(layout.design)
@@ -357,7 +496,9 @@ def main():
     print(f"ring_clk flops in {', '.join(ring_groups) or 'no group'}")
     print(f"FIGURE spare_cells {len(spares)}")
     print(f"FIGURE spare_groups {len(groups)}")
-    print(f"FIGURE spare_gates {block_gates}")
+    print(f"FIGURE spare_gates {sum(1 for spare in spares.values() if spare[1] in gate_kinds)}")
+    print(f"FIGURE spare_used {len(used)}")
+    print(f"FIGURE spare_unused_gates {block_gates}")
     print(f"FIGURE spare_share_pct {100.0 * len(spares) / standard:.2f}")
     print(f"FIGURE spare_area_um2 {area:.1f}")
     print(f"FIGURE spare_core_share_pct {100.0 * area / ((right - left) * (top - bottom)):.3f}")
@@ -374,31 +515,31 @@ def main():
         check.expect(domain is not None, f"{unit}: clock domain from its flops",
                      f"none of its {others} flops traced to clk or ring_clk")
         check.expect(gates >= args.min_gates,
-                     f"{unit}: {gates} spare gates within {args.reach:g} um of its cells, bound {args.min_gates}")
+                     f"{unit}: {gates} unused spare gates within {args.reach:g} um of its cells, bound {args.min_gates}")
         if domain:
             spread = ", ".join(f"{clock} {count}" for clock, count in traced.most_common())
             check.expect(flops >= args.min_flops,
-                         f"{unit}: {flops} spare flops on {domain} within {args.reach:g} um of its cells, "
+                         f"{unit}: {flops} unused spare flops on {domain} within {args.reach:g} um of its cells, "
                          f"bound {args.min_flops} (its flops: {spread})")
     check.expect(block_gates >= args.min_block_gates,
-                 f"{block_gates} spare gates in the block, bound {args.min_block_gates}")
+                 f"{block_gates} unused spare gates in the block, bound {args.min_block_gates}")
 
     # table
     if args.table:
         with open(args.table, "w") as table:
             digest = hashlib.sha256(open(args.def_path, "rb").read()).hexdigest()
             table.write(f"# generated by scripts/check_spares.py from {project_path(args.def_path)}, sha256 {digest}\n")
-            table.write("name\tgroup\tkind\tmaster\tx_um\ty_um\tclock\n")
+            table.write("name\tgroup\tkind\tmaster\tx_um\ty_um\tclock\tuse\n")
             for name, (group, kind, master) in sorted(spares.items()):
                 entry = components[name]
                 table.write(f"{name}\t{group}\t{kind}\t{master}\t{entry[1]:.3f}\t{entry[2]:.3f}\t"
-                            f"{clocks.get(name, 'none') if kind == 'flop' else '-'}\n")
+                            f"{clocks.get(name, 'none') if kind == 'flop' else '-'}\t{used.get(name, ('', '-'))[1]}\n")
 
     print(f"{check.passes} passed, {check.failures} failed")
     if check.failures:
         print(f"FAIL spare cells: {check.failures} items failed")
         return 1
-    print(f"PASS spare cells: {len(spares)} cells in {len(groups)} groups, every unit within bounds")
+    print(f"PASS spare cells: {len(spares)} cells in {len(groups)} groups, {len(used)} used, every unit within bounds")
     return 0
 
 

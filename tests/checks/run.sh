@@ -121,21 +121,25 @@ expect_failure floorplan_moved_die "^FAIL  placed die" \
   make -s check-floorplan CHECK_DEF="$out/floorplan_moved_die.def"
 
 # spare cells: the routed layout without one ring_clk group, then without every group in reach of cfg_regs
+# A copy with a change on one group near cfg_regs: a NAND2 input on a cfg_regs flop's output, the NAND2 driving
+# an inverter of the group, and a flop's D on the same net. The change is listed with an untouched NOR2 added,
+# then without the inverter.
 lefs=$(make -s --no-print-directory --eval 'spare-lefs: ; @echo $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' spare-lefs)
-rm -f "$out/spares_ring_group_removed.def" "$out/spares_cfg_regs_bare.def"
+rm -f "$out"/spares_*.def "$out"/spares_*.tsv
 python3 - "$(dirname "$netlist")/final.def" "$out" $lefs <<'PYTHON'
 import re, sys
 sys.path.insert(0, "scripts")
 import check_spares
 given, folder, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
 layout = check_spares.Layout(given, lefs, "asap7sc7p5t")
-ring = sorted({check_spares.SPARE.match(name).group(1) for name, entry in layout.components.items()
-               if check_spares.SPARE.match(name) and check_spares.FLOP.match(entry[0])
+spares = [name for name in layout.components if check_spares.SPARE.match(name)]
+ring = sorted({check_spares.SPARE.match(name).group(1) for name in spares
+               if check_spares.FLOP.match(layout.components[name][0])
                and layout.clock_source(layout.pins[name].get("CLK"), through_gates=False) == "ring_clk"})
-near = {check_spares.SPARE.match(name).group(1)
-        for name in layout.spares_near(layout.regions()["u_cfg_regs"], check_spares.REACH)}
+near = sorted({check_spares.SPARE.match(name).group(1)
+               for name in layout.reach(spares, check_spares.REACH)["u_cfg_regs"]})
 text = open(given).read()
-for case, groups in (("spares_ring_group_removed", ring[:1]), ("spares_cfg_regs_bare", sorted(near))):
+for case, groups in (("spares_ring_group_removed", ring[:1]), ("spares_cfg_regs_bare", near)):
     cells = "(?:" + "|".join(re.escape(group) + "_" for group in groups) + r")\S+"
     head, components, tail = re.split(r"(?ms)^(COMPONENTS \d+ ;.*?^END COMPONENTS)", text, maxsplit=1)
     components, count = re.subn(rf"^\s*- {cells} [^;]*;\n", "", components, flags=re.M)
@@ -143,11 +147,40 @@ for case, groups in (("spares_ring_group_removed", ring[:1]), ("spares_cfg_regs_
     tail = re.sub(rf" \( {cells} \S+ \)", "", tail)
     print(f"{case}: {', '.join(groups)} removed, {count} cells")
     open(f"{folder}/{case}.def", "w").write(head + components + tail if groups and count else "")
+
+group = [name for name in near if not name.startswith("spare_ring")][0]
+gate, inverter, flop, untouched = (f"{group}_{kind}_0" for kind in ("nand2", "inv", "flop", "nor2"))
+changed, edits = text, 0
+for cell, pin in ((gate, "A"), (inverter, "A"), (flop, "D")):
+    changed, count = re.subn(rf" \( {cell} {pin} \)", "", changed, count=1)
+    edits += count
+design = re.search(r"^    - (\S+) \( u_cfg_regs\\/\S+ QN \)", changed, re.M)
+if design:
+    changed, count = re.subn(rf"^(    - {re.escape(design.group(1))} )", rf"\1( {gate} A ) ( {flop} D ) ", changed,
+                             count=1, flags=re.M)
+    edits += count
+changed, count = re.subn(r"^NETS (\d+) ;\n", lambda match: f"NETS {int(match.group(1)) + 1} ;\n"
+                         f"    - {group}_eco ( {gate} Y ) ( {inverter} A ) + USE SIGNAL ;\n", changed, count=1, flags=re.M)
+edits += count
+print(f"spares_used: {gate}/A and {flop}/D on {design.group(1) if design else 'no net'}, {gate}/Y to {inverter}/A, "
+      f"{edits} of 5 edits")
+open(f"{folder}/spares_used.def", "w").write(changed if edits == 5 else "")
+rows = {"spares_used_untouched": [gate, inverter, flop, untouched], "spares_touched_unlisted": [gate, flop]}
+for case, names in rows.items():
+    with open(f"{folder}/{case}.tsv", "w") as table:
+        table.write("spare\tmaster\tpatch_cell\n")
+        for number, name in enumerate(names):
+            table.write(f"{name}\t{layout.components[name][0]}\tu_cfg_regs/eco_{number}\n")
 PYTHON
-expect_failure spares_ring_group_removed "^FAIL +u_ring_node: [0-9]+ spare flops on ring_clk within" \
+expect_failure spares_ring_group_removed "^FAIL +u_ring_node: [0-9]+ unused spare flops on ring_clk within" \
   python3 scripts/check_spares.py "$out/spares_ring_group_removed.def" --lef $lefs
-expect_failure spares_cfg_regs_bare "^FAIL +u_cfg_regs: [0-9]+ spare gates within" \
+expect_failure spares_cfg_regs_bare "^FAIL +u_cfg_regs: [0-9]+ unused spare gates within" \
   python3 scripts/check_spares.py "$out/spares_cfg_regs_bare.def" --lef $lefs
+expect_failure spares_used_untouched "^FAIL +every used spare differs from an unused one .*: spare_[0-9]+_[0-9]+_nor2_0$" \
+  python3 scripts/check_spares.py "$out/spares_used.def" --lef $lefs --used "$out/spares_used_untouched.tsv"
+expect_failure spares_touched_unlisted \
+  "^FAIL +every input of an unused spare gate.*\(else listed as used\): spare_[0-9]+_[0-9]+_inv_0/A on spare_[0-9]+_[0-9]+_eco, driven by spare_[0-9]+_[0-9]+_nand2_0$" \
+  python3 scripts/check_spares.py "$out/spares_used.def" --lef $lefs --used "$out/spares_touched_unlisted.tsv"
 
 # hand-off views: the integrator's check and the shipped SDC's check, each on its bad inputs
 tests/checks/views.sh || wrong=1
