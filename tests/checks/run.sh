@@ -182,6 +182,27 @@ expect_failure spares_touched_unlisted \
   "^FAIL +every input of an unused spare gate.*\(else listed as used\): spare_[0-9]+_[0-9]+_inv_0/A on spare_[0-9]+_[0-9]+_eco, driven by spare_[0-9]+_[0-9]+_nand2_0$" \
   python3 scripts/check_spares.py "$out/spares_used.def" --lef $lefs --used "$out/spares_touched_unlisted.tsv"
 
+# masks: the routed GDS with one box added on M3 and one on the gate layer, then the same with M1, M2 and V1 allowed
+lyp=$(make -s --no-print-directory --eval 'mask-lyp: ; @echo $(PLATFORM_DIR)/KLayout/asap7.lyp' mask-lyp)
+gds=$(dirname "$netlist")/final.gds
+rm -f "$out/mask_two_shapes.gds"
+python3 - "$gds" "$out/mask_two_shapes.gds" <<'PYTHON'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.cell("fennel_lfe")
+for layer, datatype in ((30, 0), (7, 0)):
+    top.shapes(layout.layer(layer, datatype)).insert(db.DBox(100.0, 60.0, 101.0, 60.5))
+layout.write(sys.argv[2])
+PYTHON
+expect_failure mask_front_end "^FAIL mask diff: front-end layers differ: 7/0 \(Gate drawing\)$" \
+  python3 scripts/mask_diff.py --before "$gds" --after "$out/mask_two_shapes.gds" --top fennel_lfe \
+  --layer-properties "$lyp"
+expect_failure mask_outside_allowed "^FAIL mask diff: layers outside M1 M2 V1 differ: 7/0 \(Gate drawing\), 30/0 \(M3 drawing\)$" \
+  python3 scripts/mask_diff.py --before "$gds" --after "$out/mask_two_shapes.gds" --top fennel_lfe \
+  --layer-properties "$lyp" --allow M1 M2 V1
+
 # hand-off views: the integrator's check and the shipped SDC's check, each on its bad inputs
 tests/checks/views.sh || wrong=1
 
