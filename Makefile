@@ -10,6 +10,12 @@ SHELL := /bin/bash
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
 
+# release 1.5's metal-only ECO on release 1.4's layout
+METAL_DIR := build/$(DESIGN)_metal
+METAL_MAP := $(METAL_DIR)/map
+METAL_LAYOUT := $(METAL_DIR)/final
+METAL_SYNTH := $(METAL_DIR)/synth/synth.v
+
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
@@ -108,7 +114,7 @@ MAX_ENERGY_NJ := 1948
 SIGNOFF_FLAGS ?=
 # The own checks judge CHECK_LAYOUT, a folder with one netlist (.v), one DEF and one slow SPEF. Its netlist
 # must equal the RTL of the first design file once the scan chains are cut and each spare flop of
-# CHECK_REGISTER_MAP takes its register's name from CHECK_SYNTH, with the hints of CHECK_SYNTH's folder.
+# CHECK_REGISTER_MAP takes its register's name from CHECK_SYNTH, with the stages of that synthesis as hints.
 # Each NAME=FILE of CHECK_DESIGNS gives a design file and the name of its outputs, and the first also gives
 # the RTL of the four-state run. CHECK_USED lists the spares that the layout uses.
 CHECK_LAYOUT ?= $(METAL_LAYOUT)
@@ -145,7 +151,8 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png runs/layout_spares.png $(M
 	mkdir -p $$work && python3 scripts/register_map.py $${layout[0]} $$work/final_mapped.v --map $(CHECK_REGISTER_MAP) \
 	        --reference $(CHECK_SYNTH) \
 	    && python3 scripts/scan_cut.py $$work/final_mapped.v $$work/final_cut.v \
-	    && DESIGN_FILE=$${first#*=} BUILD_DIR=$(dir $(CHECK_SYNTH:/=)).. $(call EQUIVALENCE,$$work/final_cut.v,$$work) || status=1; \
+	    && DESIGN_FILE=$${first#*=} BUILD_DIR=$(dir $(CHECK_SYNTH:/=)).. \
+	        $(call EQUIVALENCE,$$work/final_cut.v,$$work) || status=1; \
 	for entry in $(CHECK_DESIGNS); do \
 	    name=$$(basename $${entry%%=*} .json); \
 	    design=$${entry#*=}; \
@@ -284,7 +291,6 @@ $(ECO_DIR)/layout.png: $(ECO_LAYOUT)/final.gds scripts/mark_picture.py
 # Release 1.5 is release 1.4's routed layout with the edge-seen bit built from its spare cells. The locked
 # rtl/, tb/, tests/cases/ and model/ stay as they are; the change's sources are a copy under build/ with
 # the patches of eco/ applied, the RTL patch first.
-METAL_DIR := build/$(DESIGN)_metal
 METAL_SOURCE := $(METAL_DIR)/source
 METAL_PATCHES := eco/edge_seen_rtl.patch $(filter-out eco/edge_seen_rtl.patch,$(sort $(wildcard eco/*.patch)))
 METAL_COPIED := rtl tb tests/cases tests/models model
@@ -307,7 +313,6 @@ $(METAL_SOURCE)/applied: $(METAL_DIR)/source.sha256
 	printf '%s\n' $(METAL_PATCHES) > $@
 
 # the patched RTL through the unchanged synthesis script: the sign-off's netlist of the change
-METAL_SYNTH := $(METAL_DIR)/synth/synth.v
 METAL_RTL_FILES = $(addprefix $(METAL_SOURCE)/,$(RTL_FILES))
 
 metal-synth: $(METAL_SYNTH)
@@ -325,8 +330,6 @@ $(METAL_SYNTH): $(METAL_DIR)/synth/inputs.sha256
 # netlist patch of eco/ is bound to free spares, the edits go into a copy of the final database, and the
 # edited netlist is proved equal to the patched RTL, with the register map, before any wire is routed.
 METAL_CELLS := eco/edge_seen.cells
-METAL_MAP := $(METAL_DIR)/map
-METAL_LAYOUT := $(METAL_DIR)/final
 METAL_START := $(BUILD_DIR)/final/final.odb
 SPARE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 

@@ -38,6 +38,7 @@ def wires(prefix):
             continue
         for segment in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
             points = []
+            segment = re.sub(r"\b(RECT|VIRTUAL)\s*\([^)]*\)", " ", segment)
             for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)[^)]*\)", segment):
                 last = points[-1] if points else (0, 0)
                 points.append((last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units))

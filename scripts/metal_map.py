@@ -307,11 +307,9 @@ def main():
         stream.write("\n".join(lines) + "\n")
 
     with open(args.used, "w") as stream:
-        stream.write("spare\tmaster\tpatch_cell\tunit\tx_um\ty_um\n")
+        stream.write("spare\tmaster\tpatch_cell\n")
         for cell in cells:
-            spare = placed[cell["name"]]
-            x, y = centre(spare)
-            stream.write(f"{spare}\t{cell['master']}\t{cell['name']}\t{cell['unit']}\t{x:.3f}\t{y:.3f}\n")
+            stream.write(f"{placed[cell['name']]}\t{cell['master']}\t{cell['name']}\n")
     with open(args.registers, "w") as stream:
         stream.write("spare\tregister\tphase\n")
         for cell in cells:
@@ -325,7 +323,9 @@ def main():
             points = anchors(cell)
             length = cost(spare, points)
             total += length
-            stream.write(f"{cell['name']:20s} {spare:24s} {len(points)} ends, {length:7.1f} um\n")
+            x, y = centre(spare)
+            stream.write(f"{cell['name']:20s} {spare:24s} {cell['unit']:11s} ({x:7.3f}, {y:7.3f}) "
+                         f"{len(points)} ends, {length:7.1f} um\n")
         stream.write(f"cells {len(cells)}, moved pins {len(moves)}, new nets {len(new_nets)}, "
                      f"Manhattan length to the ends {total:.1f} um\n")
     print(open(args.report).read(), end="")
