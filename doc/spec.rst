@@ -584,4 +584,7 @@ it, is proved equal to the patched RTL before any wire is routed
 (``make metal-proof``). The stage ``metal_route`` makes the same edits in a
 new session, checks that the netlist equals the proved one, and routes the
 changed nets incrementally with every cell, fill cell and other wire held
-where the router allows. No repair runs.
+where the router allows. No repair runs. The sign-off's reference netlist
+of the metal configurations is the mapped netlist, which holds the change
+in release 1.4's structure; the patched RTL resynthesized builds the
+multipliers differently.

@@ -53,7 +53,10 @@ cycles. ``equiv`` compares the final netlist with ``files.synth``, the
 patched RTL resynthesized. That synthesis built the multipliers differently
 from release 1.4's, and 455 multiplier registers stayed undecided. The
 failure is in the choice of the reference netlist, not in the change: every
-undecided register lies outside the patch.
+undecided register lies outside the patch. With the mapped netlist of the
+stage ``metal_map`` as ``files.synth``, in a copy of the configuration, the
+same layout passed every item of ``equiv`` in 105 s and ``size`` read 93,088
+cells. The metal configurations now name that netlist.
 
 ``signoff run signoff/fennel_lfe_metal_1000.toml --only slack,electrical,clocks``
 (``runs/signoff/r027_fennel_lfe_metal_1000_timing.txt``) passed slack and
@@ -82,7 +85,14 @@ front-end layer, M1, V0 and M8 to M9 unchanged, and these layers changed
 (XOR area in um2): M2 0.603, V1 0.022, V2 0.032, M3 1.058, V3 0.024,
 M4 1.735, V4 0.014, M5 1.622, V5 0.012, M6 1.642, V6 0.003, M7 0.309. The
 long nets between ``res_out`` and ``cfg_regs`` went up to M7, so 12 masks
-are re-cut. Holding the new nets to M2 to M4 would re-cut five.
+are re-cut. A second route of the same edits, outside make, held every
+changed net to M2 to M4 (``set_net_routing``). It rerouted 38 nets and
+still changed M5 to M7, because the changed nets of release 1.4 lose their
+old wires on those layers when they are routed again, so it was not kept.
+Fewer masks need those nets' old wires kept and only the new branches
+added. That route's own report read a setup slack of +357.8 ps into
+``core_rdata_q[2]`` (SS) and a hold slack of +13.1 ps on the scan path into
+``spare_6_4_flop_1`` (FF), with no DRC or antenna violation.
 
 Spares
 ------

@@ -1,8 +1,10 @@
 include = "signoff/fennel_lfe_metal_1000.limits.toml"
 design = "design_metal_1000.json"
 
+# The change's netlist before layout is release 1.4's with the patch mapped onto spares. The patched RTL
+# resynthesized builds the multipliers differently, which leaves their registers undecided in equiv.
 [files]
-synth = "build/fennel_lfe_metal/synth/synth.v"
+synth = "build/fennel_lfe_metal/metal_map/metal_map.v"
 def = "build/fennel_lfe_metal/final/final.def"
 gds = "build/fennel_lfe_metal/final/final.gds"
 
