@@ -17,7 +17,10 @@ and the metal-only ECO of release 1.5 (MO-1 to MO-4).
 Bench runs are those of ``tb/fennel_lfe_tb.sv``, selected by ``+test=NAME``.
 For the EC rows they were those of release 1.3's patched copy, whose patches
 now stand in the sources, and for the MO rows those of release 1.5's patched
-copy under ``build/fennel_lfe_metal/source``.
+copy under ``build/fennel_lfe_metal/source``. Of MO-1's checks, the pre-route
+proof ends without an answer and its bad input has not been run, so MO-1 is
+covered only by the sign-off's ``rtl`` and ``equiv`` on a trial layout so
+far (``signoff/pending``).
 
   =====  ==============================================  ========  ===============================================  ================================
   id     failing case                                    severity  fix                                              covered by
