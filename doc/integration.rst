@@ -237,6 +237,14 @@ discard or refit it (see :doc:`interface`). Release 1.2 reads zero there. No
 other field, cycle or beat changes, so software that ignores bit 7 sees
 release 1.3 and later as release 1.2.
 
+Release 1.5, a metal-only ECO that is not yet released, adds STATUS bit 2
+(edge seen): it is set once the header of a result with bit 7 has been
+taken on the result stream, and cleared by a core reset or by writing 1 to
+it. Software that polls it need not parse every result to find one on the
+edge. Earlier releases read zero there and ignore the write. The ports,
+results, cycles and timing views are those of release 1.4, and the block's
+views of release 1.5 are not yet built.
+
 Spare cells
 -----------
 
