@@ -242,8 +242,8 @@ Release 1.5, a metal-only ECO that is not yet released, adds STATUS bit 2
 taken on the result stream, and cleared by a core reset or by writing 1 to
 it. Software that polls it need not parse every result to find one on the
 edge. Earlier releases read zero there and ignore the write. The ports,
-results, cycles and timing views are those of release 1.4, and the block's
-views of release 1.5 are not yet built.
+results and cycles are those of release 1.4, and the views of release 1.5
+are not yet built.
 
 Spare cells
 -----------
