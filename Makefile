@@ -312,7 +312,8 @@ $(METAL_SOURCE)/applied: $(METAL_DIR)/source.sha256
 	! find $(METAL_SOURCE) -name '*.rej' -o -name '*.orig' | grep .
 	printf '%s\n' $(METAL_PATCHES) > $@
 
-# the patched RTL through the unchanged synthesis script: the sign-off's netlist of the change
+# the patched RTL through the unchanged synthesis script, which names the new registers and gives the
+# proofs their hints
 METAL_RTL_FILES = $(addprefix $(METAL_SOURCE)/,$(RTL_FILES))
 
 metal-synth: $(METAL_SYNTH)
