@@ -1,6 +1,7 @@
 #!/bin/bash
 # tools/equivalence.sh NETLIST WORK_DIR [REVISION]: proves a netlist equal to the RTL of the design file
-# (DESIGN_FILE, default design.json), with the stages of BUILD_DIR's synthesis as hints. With a
+# (DESIGN_FILE, default design.json), with the stages of BUILD_DIR's synthesis as hints, or those of the folder
+# HINT_STAGES (release 1.4's stages with the metal-only change added, for a netlist built from them). With a
 # revision, the RTL of that revision is synthesized again, proved equal to its own netlist, and that netlist
 # is proved equal to NETLIST.
 set -euo pipefail
@@ -55,7 +56,9 @@ prove_rtl() {
 
 if [ -z "$revision" ]; then
     rm -rf "$work/rtl"
-    prove_rtl "$work/rtl" "$root" "$netlist" "$(realpath "$BUILD_DIR/synth/stages")" "$design_file"
+    stages=${HINT_STAGES:-$BUILD_DIR/synth/stages}
+    test -f "$stages/ladder.txt" || { echo "equivalence: no stages in $stages" >&2; exit 1; }
+    prove_rtl "$work/rtl" "$root" "$netlist" "$(realpath "$stages")" "$design_file"
     exit 0
 fi
 
