@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: metal-source metal-synth metal-map metal-proof prove-map metal-layout eco-synth eco-cone eco-layout eco-picture synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-spares check-sdc unit bench gate-monitor picture clean FORCE
+.PHONY: metal-source metal-synth metal-map metal-hints metal-proof prove-map metal-layout eco-synth eco-cone eco-layout eco-picture synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-spares check-sdc unit bench gate-monitor picture clean FORCE
 
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
@@ -15,6 +15,8 @@ METAL_DIR := build/$(DESIGN)_metal
 METAL_MAP := $(METAL_DIR)/map
 METAL_LAYOUT := $(METAL_DIR)/final
 METAL_SYNTH := $(METAL_DIR)/synth/synth.v
+# hints for the proofs of the ECO'd netlists: release 1.4's synthesis stages with the change added
+METAL_HINTS := $(METAL_DIR)/hints/stages
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -114,12 +116,13 @@ MAX_ENERGY_NJ := 1948
 SIGNOFF_FLAGS ?=
 # The own checks judge CHECK_LAYOUT, a folder with one netlist (.v), one DEF and one slow SPEF. Its netlist
 # must equal the RTL of the first design file once the scan chains are cut and each spare flop of
-# CHECK_REGISTER_MAP takes its register's name from CHECK_SYNTH, with the stages of that synthesis as hints.
+# CHECK_REGISTER_MAP takes its register's name from CHECK_SYNTH, with the stages of CHECK_HINTS as hints.
 # Each NAME=FILE of CHECK_DESIGNS gives a design file and the name of its outputs, and the first also gives
 # the RTL of the four-state run. CHECK_USED lists the spares that the layout uses.
 CHECK_LAYOUT ?= $(METAL_LAYOUT)
 CHECK_REGISTER_MAP ?= $(METAL_MAP)/registers.tsv
 CHECK_SYNTH ?= $(METAL_SYNTH)
+CHECK_HINTS ?= $(METAL_HINTS)
 CHECK_USED ?= $(METAL_MAP)/used.tsv
 CHECK_DESIGNS ?= $(foreach grade,$(SIGNOFF_GRADES),$(grade)=$(shell grade=$(grade); $(GRADE_DESIGN)))
 # the mask layers that a metal-only change may re-cut
@@ -151,7 +154,7 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png runs/layout_spares.png $(M
 	mkdir -p $$work && python3 scripts/register_map.py $${layout[0]} $$work/final_mapped.v --map $(CHECK_REGISTER_MAP) \
 	        --reference $(CHECK_SYNTH) \
 	    && python3 scripts/scan_cut.py $$work/final_mapped.v $$work/final_cut.v \
-	    && DESIGN_FILE=$${first#*=} BUILD_DIR=$(dir $(CHECK_SYNTH:/=)).. \
+	    && DESIGN_FILE=$${first#*=} HINT_STAGES=$(CHECK_HINTS) \
 	        $(call EQUIVALENCE,$$work/final_cut.v,$$work) || status=1; \
 	for entry in $(CHECK_DESIGNS); do \
 	    name=$$(basename $${entry%%=*} .json); \
@@ -335,6 +338,7 @@ METAL_START := $(BUILD_DIR)/final/final.odb
 SPARE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 metal-map: $(METAL_DIR)/metal_map/metal_map.v
+metal-hints: $(METAL_HINTS)/ladder.txt
 metal-proof: $(METAL_DIR)/proof/passed
 metal-layout: $(METAL_LAYOUT)/final.gds
 
@@ -362,20 +366,29 @@ $(METAL_DIR)/metal_map/metal_map.v: $(METAL_DIR)/metal_map/inputs.sha256
 	flow/check_log.sh $(METAL_DIR)/metal_map/metal_map.log
 	test -s $@
 
-# REGISTER_MAP and METAL_PROOF name another map and folder, for a bad input.
+# The mapped netlist keeps release 1.4's products, which the patched RTL's own synthesis builds anew, so its
+# proof takes release 1.4's stages with the change added as hints (scripts/eco_stages.py); the patched RTL's
+# synthesis gives the new registers' names and ladder rows.
+$(METAL_HINTS)/ladder.txt: $(SYNTH_NETLIST) $(METAL_SYNTH) scripts/eco_stages.py
+	python3 scripts/eco_stages.py $(BUILD_DIR)/synth/stages $(METAL_DIR)/synth/stages $(METAL_HINTS)
+
+# REGISTER_MAP, MAPPED_NETLIST and METAL_PROOF name another map, netlist and folder, for a bad input.
 REGISTER_MAP ?= $(METAL_MAP)/registers.tsv
+MAPPED_NETLIST ?= $(METAL_DIR)/metal_map/metal_map.v
 METAL_PROOF ?= $(METAL_DIR)/proof
-$(METAL_DIR)/proof/passed: $(METAL_DIR)/metal_map/metal_map.v $(METAL_SYNTH) $(METAL_MAP)/registers.tsv scripts/register_map.py
+$(METAL_DIR)/proof/passed: $(METAL_DIR)/metal_map/metal_map.v $(METAL_SYNTH) $(METAL_HINTS)/ladder.txt $(METAL_MAP)/registers.tsv \
+    scripts/register_map.py
 	rm -f $@
-	$(MAKE) --no-print-directory prove-map REGISTER_MAP=$(METAL_MAP)/registers.tsv METAL_PROOF=$(METAL_DIR)/proof
+	$(MAKE) --no-print-directory prove-map REGISTER_MAP=$(METAL_MAP)/registers.tsv \
+	    MAPPED_NETLIST=$(METAL_DIR)/metal_map/metal_map.v METAL_PROOF=$(METAL_DIR)/proof
 	touch $@
 
-prove-map:
+prove-map: $(METAL_HINTS)/ladder.txt
 	mkdir -p $(METAL_PROOF)
-	python3 scripts/register_map.py $(METAL_DIR)/metal_map/metal_map.v $(METAL_PROOF)/mapped.v --map $(REGISTER_MAP) \
+	python3 scripts/register_map.py $(MAPPED_NETLIST) $(METAL_PROOF)/mapped.v --map $(REGISTER_MAP) \
 	    --reference $(METAL_SYNTH)
 	python3 scripts/scan_cut.py $(METAL_PROOF)/mapped.v $(METAL_PROOF)/mapped_cut.v
-	DESIGN_FILE=design_metal.json BUILD_DIR=$(METAL_DIR) $(call EQUIVALENCE,$(METAL_PROOF)/mapped_cut.v,$(METAL_PROOF)) \
+	DESIGN_FILE=design_metal.json HINT_STAGES=$(METAL_HINTS) $(call EQUIVALENCE,$(METAL_PROOF)/mapped_cut.v,$(METAL_PROOF)) \
 	    || { echo "FAIL mapped netlist against the patched RTL with the register map $(REGISTER_MAP)"; exit 1; }
 	echo "PASS mapped netlist against the patched RTL with the register map $(REGISTER_MAP)"
 
