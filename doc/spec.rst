@@ -581,7 +581,13 @@ phase). The stage ``metal_map`` applies the edits to a copy of
 checked against ``eco/release_1.4.sha256``. The edited netlist, with each
 spare flop renamed after its register as the resynthesized patched RTL names
 it, is proved equal to the patched RTL before any wire is routed
-(``make metal-proof``). The stage ``metal_route`` makes the same edits in a
+(``make metal-proof``). The proof's hints are release 1.4's synthesis
+stages with the change added to each (``scripts/eco_stages.py``): the two
+new registers as the patched RTL's synthesis names them, and STATUS bit 2
+ORed into the next value of ``core_rdata_q[2]``, which release 1.4 reads
+as 0. The hints guide the search only; the checker believes nothing in
+them. With the patched RTL's own stages, whose products are built unlike
+release 1.4's, the proof ended without an answer. The stage ``metal_route`` makes the same edits in a
 new session, checks that the netlist equals the proved one, and routes the
 changed nets incrementally with every cell, fill cell and other wire held
 where the router allows. No repair runs. The sign-off's reference netlist
