@@ -17,10 +17,11 @@ and the metal-only ECO of release 1.5 (MO-1 to MO-4).
 Bench runs are those of ``tb/fennel_lfe_tb.sv``, selected by ``+test=NAME``.
 For the EC rows they were those of release 1.3's patched copy, whose patches
 now stand in the sources, and for the MO rows those of release 1.5's patched
-copy under ``build/fennel_lfe_metal/source``. Of MO-1's checks, the pre-route
-proof ends without an answer and its bad input has not been run, so MO-1 is
-covered only by the sign-off's ``rtl`` and ``equiv`` on a trial layout so
-far (``signoff/pending``).
+copy under ``build/fennel_lfe_metal/source``. MO-1's pre-route proof
+passes (``make metal-proof``, with release 1.4's stages and the change as
+hints). Its two bad inputs in ``tests/checks/run.sh``, the map's phase
+inverted and the read path's inverter left out, are listed there with what
+the proof printed on them.
 
   =====  ==============================================  ========  ===============================================  ================================
   id     failing case                                    severity  fix                                              covered by
