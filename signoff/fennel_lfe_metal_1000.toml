@@ -92,7 +92,7 @@ from = ["u_cfg_regs.held_addr_q", "u_cfg_regs.held_wdata_q", "u_cfg_regs.held_wr
 reason = "request and answer words held still while the request or acknowledge passes its synchronizer; each is taken under an enable from that synchronizer's output"
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/fennel_lfe_metal/source/tests/cases"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
