@@ -20,8 +20,9 @@ now stand in the sources, and for the MO rows those of release 1.5's patched
 copy under ``build/fennel_lfe_metal/source``. MO-1's pre-route proof
 passes (``make metal-proof``, with release 1.4's stages and the change as
 hints). Its two bad inputs in ``tests/checks/run.sh``, the map's phase
-inverted and the read path's inverter left out, are listed there with what
-the proof printed on them.
+inverted and the read path's inverter left out, each fail the step: the
+checker ended without an answer on both (exit 2) and named no difference,
+where the correct netlist was proved equal in about a minute.
 
   =====  ==============================================  ========  ===============================================  ================================
   id     failing case                                    severity  fix                                              covered by

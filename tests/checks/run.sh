@@ -205,7 +205,8 @@ expect_failure mask_outside_allowed "^FAIL mask diff: layers outside M1 M2 V1 di
 
 # pre-route proof of the metal-only ECO (MO-1): the register map with edge_seen's phase inverted, then the
 # mapped netlist with the read path's inverter left out, so that STATUS bit 2 reads the spare flop's QN.
-# Each needs make metal-proof first; each takes up to the proof's budget.
+# Each needs make metal-proof first. On both the checker ended without an answer (exit 2, "no relation between
+# the registers was found"), after 17 and 20 minutes, and named no difference; the step fails on that.
 metal=$root/build/fennel_lfe_metal
 python3 - "$metal/map/registers.tsv" "$out/registers_phase_inverted.tsv" <<'PYTHON'
 import sys
