@@ -37,13 +37,13 @@ of r027's trial (36 nets rerouted, setup and hold at 1,000 MHz +31.1 and
 +7.6 ps). The route stage's reports through the new pins give the slack
 into the two spare flops at 1,000 MHz, which r027 had not read:
 
-  ==========================================  ===============  ===============
-  path (1,000 MHz, OCV)                       setup (SS)       hold (FF)
-  ==========================================  ===============  ===============
-  into ``core_rdata_q[2]`` (new read path)    +360.3 ps        +29.9 ps
-  into ``spare_6_4_flop_1`` (``edge_seen``)   +492.5 ps        +13.1 ps (scan)
-  into ``spare_5_4_flop_1`` (``edge_offered``) +519.1 ps       +13.7 ps (scan)
-  ==========================================  ===============  ===============
+  ==============================================  ============  ================
+  path (1,000 MHz, OCV)                           setup (SS)    hold (FF)
+  ==============================================  ============  ================
+  into ``core_rdata_q[2]`` (new read path)        +360.3 ps     +29.9 ps
+  into ``spare_6_4_flop_1`` (``edge_seen``)       +492.5 ps     +13.1 ps (scan)
+  into ``spare_5_4_flop_1`` (``edge_offered``)    +519.1 ps     +13.7 ps (scan)
+  ==============================================  ============  ================
 
 The two hold figures of the spare flops are their scan inputs from the
 flop before them in the chain; the worst functional hold into them is
@@ -70,26 +70,26 @@ in it.
 Before and after at 900 MHz (release 1.4: r025; release 1.5: this run,
 power and IR from the ``--only`` run):
 
-  ======================================  ==============  ==============
-  figure                                  1.4 (r025)      ECO (r028)
-  ======================================  ==============  ==============
-  setup, worst (func, SS)                 +142.1 ps       +142.1 ps
-  hold, worst (func, FF)                  +7.6 ps         +7.6 ps
-  power, workload                         34.282 mW       34.282 mW
-  IR drop                                 1.49%           1.49%
-  cycles per iteration, 1/2/3 emitters    596/1168/2071   596/1168/2071
-  cells added, removed, moved, resized    -               0, 0, 0, 0
-  nets rerouted                           -               36 (bound 70)
-  wire M2 / M3 / M4                       98,616 /        98,642 /
-                                          154,990 /       155,036 /
-                                          118,095 um      118,154 um
-  wire M5 / M6 / M7                       70,027 /        70,094 /
-                                          58,881 /        58,932 /
-                                          24,965 um       24,974 um
-  wire, all layers                        525,574 um      525,831 um
-  coverage, lines / branches              99.18% / 97.67% 99.18% / 97.67%
-  mutants, all / control                  96.7% / 90.0%   96.7% / 90.0%
-  ======================================  ==============  ==============
+  ======================================  ================  ================
+  figure                                  1.4 (r025)        ECO (r028)
+  ======================================  ================  ================
+  setup, worst (func, SS)                 +142.1 ps         +142.1 ps
+  hold, worst (func, FF)                  +7.6 ps           +7.6 ps
+  power, workload                         34.282 mW         34.282 mW
+  IR drop                                 1.49%             1.49%
+  cycles per iteration, 1/2/3 emitters    596/1168/2071     596/1168/2071
+  cells added, removed, moved, resized    -                 0, 0, 0, 0
+  nets rerouted                           -                 36 (bound 70)
+  wire M2 / M3 / M4                       98,616 /          98,642 /
+                                          154,990 /         155,036 /
+                                          118,095 um        118,154 um
+  wire M5 / M6 / M7                       70,027 /          70,094 /
+                                          58,881 /          58,932 /
+                                          24,965 um         24,974 um
+  wire, all layers                        525,574 um        525,831 um
+  coverage, lines / branches              99.18% / 97.67%   99.18% / 97.67%
+  mutants, all / control                  96.7% / 90.0%     96.7% / 90.0%
+  ======================================  ================  ================
 
 Masks (``scripts/mask_diff.py`` on the two GDS files): the layers that
 differ are M2 to M7 and V1 to V6, with XOR areas of 0.603 (M2), 1.058 (M3),
