@@ -242,8 +242,8 @@ Release 1.5, a metal-only ECO that is not yet released, adds STATUS bit 2
 taken on the result stream, and cleared by a core reset or by writing 1 to
 it. Software that polls it need not parse every result to find one on the
 edge. Earlier releases read zero there and ignore the write. The ports,
-results and cycles are those of release 1.4, and the views of release 1.5
-are not yet built.
+results and cycles are those of release 1.4. ``make views`` builds release
+1.5's views (run r028), which are not yet released.
 
 Spare cells
 -----------
@@ -260,9 +260,11 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the routed database into
-``build/views/GRADE``, one folder for each grade, ``fennel_lfe_1000`` and
-``fennel_lfe``. They are release 1.4's views, from the layout in
-``build/fennel_lfe/final``, with release 1.2's outline, pins and macros. The GDS, LEF, netlist and SPEF
+``build/views/GRADE``, one folder for each grade, ``fennel_lfe_metal_1000``
+and ``fennel_lfe_metal``. They are release 1.5's views, from the ECO'd
+layout in ``build/fennel_lfe_metal/final``, with release 1.2's outline, pins
+and macros; release 1.4's views came from ``build/fennel_lfe/final`` in the
+same way (run r026). The GDS, LEF, netlist and SPEF
 are the same in both. The
 timing models and constraints differ in the core period, and with it in the
 bound of the configuration handshake and of the reset inputs, nine tenths of
