@@ -62,10 +62,15 @@ power and IR: the configuration named the workload ``test=workload``,
 which matches no run of the patched bench, whose runs carry ``+cases``.
 0a8e46b names the workload by its plusargs; on the same layout
 ``signoff run --only power,ir`` then passed both
-(``runs/signoff/r028_fennel_lfe_metal_power.txt``). The second grade's
-sign-off and the own checks of that run had not finished when this record
-was written; the run is not a release record, because power and IR failed
-in it.
+(``runs/signoff/r028_fennel_lfe_metal_power.txt``). The second grade
+(``runs/signoff/r028_fennel_lfe_metal_1000.txt``) passed the same 28 checks,
+with setup +31.1 ps and hold +7.6 ps at 1,000 MHz and 36 nets rerouted, and
+failed power and IR for the same reason. Of that run's own checks, the
+floorplan, mask, gating (99.08% gated), SLVT (5.07%) and four-state checks
+had passed when this record was written; the scan shift, the final
+netlist's equivalence, the power ratios and energy, the gate monitor and
+the SRAM activity had not finished. The run is not a release record,
+because power and IR failed in it.
 
 Before and after at 900 MHz (release 1.4: r025; release 1.5: this run,
 power and IR from the ``--only`` run):
