@@ -46,20 +46,28 @@ class Stage:
         self.hashed = all(re.search(r"^\s*wire\s+(\[[^\]]*\]\s+)?" + re.escape(hashes[r]) + r"\s*;", text, re.M)
                           for r in READ)
         self.hashes = hashes
+        self.widths = {}
 
     def net(self, register):
         return self.hashes[register] if self.hashed else f"\\{register} "
 
+    def is_word(self, register):
+        """Whether the stage declares the register's net with a range; each declaration is looked up once."""
+        if register not in self.widths:
+            net = self.net(register).strip()
+            width = re.search(r"^\s*wire\s+(\[[^\]]*\]\s+)?" + re.escape(net) + r"\s*;", self.text, re.M)
+            if not width:
+                sys.exit(f"eco stages: no wire {net}")
+            self.widths[register] = bool(width.group(1))
+        return self.widths[register]
+
     def bit(self, register, index=None):
         net = self.net(register)
-        width = re.search(r"^\s*wire\s+(\[[^\]]*\]\s+)?" + re.escape(net.strip()) + r"\s*;", self.text, re.M)
-        if not width:
-            sys.exit(f"eco stages: no wire {net.strip()}")
         if index is None:
-            if width.group(1):
+            if self.is_word(register):
                 sys.exit(f"eco stages: {register} is a word")
             return net
-        if not width.group(1):
+        if not self.is_word(register):
             sys.exit(f"eco stages: {register} has no bit {index}")
         return f"{net}[{index}]"
 
@@ -73,11 +81,11 @@ def fragment(stage, new_nets):
     state = [v("u_cfg_regs/state_q", i) for i in range(3)]
     write, wd2 = v("u_cfg_regs/write_q"), v("u_cfg_regs/wdata_q", 2)
     offered, seen = new_nets
+    declarations = [f"  wire eco_{name};" for name in ("beat_one", "beat_two", "beat", "mark", "offered_next", "taken",
+                                                        "status", "exec", "clear", "kept", "seen_next", "read")]
     # STATUS is 16'h0001 and EXEC 3'd2 in release 1.4's RTL; one operator to a chain, as the stages write it
-    lines = [
+    statements = [
         "  // release 1.5's edge-seen change, added for the pre-route proof",
-    ] + [f"  wire eco_{name};" for name in ("beat_one", "beat_two", "beat", "mark", "offered_next", "taken", "status",
-                                             "exec", "clear", "kept", "seen_next", "read")] + [
         f"  assign eco_beat_one = ~{b[2]}&~{b[1]}&{b[0]};",
         f"  assign eco_beat_two = ~{b[2]}&{b[1]}&~{b[0]};",
         f"  assign eco_beat = ({sv}&eco_beat_two)|(~{sv}&eco_beat_one);",
@@ -93,7 +101,7 @@ def fragment(stage, new_nets):
         f"  \\$dff  #(.CLK_POLARITY(1'h1),.WIDTH(32'd1)) eco_seen_reg (.CLK(clk),.D(eco_seen_next),.Q({seen}));",
         f"  assign eco_read = eco_exec&~{write}&eco_status&{seen};",
     ]
-    return lines
+    return declarations, statements
 
 
 def or_into_target(stage, name):
@@ -110,15 +118,16 @@ def or_into_target(stage, name):
     data = match.group(2)
     if match.group(5) is None:
         width = int(re.search(r"WIDTH\(32'd(\d+)\)", match.group(1)).group(1))
-        extra = [f"  wire [{width - 1}:0] eco_mask;", f"  wire [{width - 1}:0] eco_data;",
-                 f"  assign eco_mask[{width - 1}:{TARGET[1] + 1}] = {width - TARGET[1] - 1}'h0;",
-                 f"  assign eco_mask[{TARGET[1]}] = eco_read;",
-                 f"  assign eco_mask[{TARGET[1] - 1}:0] = {TARGET[1]}'h0;",
-                 f"  assign eco_data = {data}|eco_mask;"]
+        declarations = [f"  wire [{width - 1}:0] eco_mask;", f"  wire [{width - 1}:0] eco_data;"]
+        statements = [f"  assign eco_mask[{width - 1}:{TARGET[1] + 1}] = {width - TARGET[1] - 1}'h0;",
+                      f"  assign eco_mask[{TARGET[1]}] = eco_read;",
+                      f"  assign eco_mask[{TARGET[1] - 1}:0] = {TARGET[1]}'h0;",
+                      f"  assign eco_data = {data}|eco_mask;"]
     else:
-        extra = ["  wire eco_data;", f"  assign eco_data = {data}|eco_read;"]
+        declarations = ["  wire eco_data;"]
+        statements = [f"  assign eco_data = {data}|eco_read;"]
     text = text[:match.start(2)] + "eco_data" + text[match.end(2):]
-    return text, extra
+    return text, declarations, statements
 
 
 def main():
@@ -143,11 +152,11 @@ def main():
         for net in new_nets:
             if re.search(re.escape(net.strip()) + r"\b", text):
                 sys.exit(f"eco stages: {name} already has {net.strip()}")
-        text, extra = or_into_target(stage, name)
+        text, target_declarations, target_statements = or_into_target(stage, name)
+        change_declarations, change_statements = fragment(stage, new_nets)
         # every new name is declared at the top, ahead of its first use
-        body = fragment(stage, new_nets) + extra
-        declarations = [f"  wire {net};" for net in new_nets] + [line for line in body if line.startswith("  wire ")]
-        body = [line for line in body if not line.startswith("  wire ")]
+        declarations = [f"  wire {net};" for net in new_nets] + change_declarations + target_declarations
+        body = change_statements + target_statements
         header = re.search(r"^module\s+\S+\s*\(.*?\);\n", text, re.M | re.S)
         if not header:
             sys.exit(f"eco stages: {name} has no module header")
@@ -157,7 +166,7 @@ def main():
         open(os.path.join(copy, name), "w").write(text)
         print(f"eco stages: {name} ({'q$ nets' if stage.hashed else 'RTL names'})")
     rows = [line for line in open(os.path.join(patched, "ladder.txt"))
-            if line.split("\t")[0] in [register for register in NEW]]
+            if line.split("\t")[0] in NEW]
     if len(rows) != len(NEW):
         sys.exit(f"eco stages: {len(rows)} of {len(NEW)} new registers in the patched synthesis's ladder")
     shutil.copy(os.path.join(stages, "hints.lec"), copy)
