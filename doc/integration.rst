@@ -96,25 +96,29 @@ chain, and no chain ends on a synchronizer's first stage.
 Configuration after reset
 -------------------------
 
-After power-up both resets are asserted together. The master then waits for
-``ring_out_valid`` to have been low for a cycle, writes the Gaussian table
-and the settings over the ring while the hold bit is set, and clears the hold
-bit. Windows may be offered at any time, and up to two are taken and kept
-until the hold bit is cleared.
+After power-up both resets are asserted together. After every ring reset,
+the first byte of the next frame must come at the fourth ``ring_clk`` edge
+after ``ring_rst_n`` rises or later, with ``ring_in_valid`` low at an edge
+from the third on before it, because the reset passes a two-flop
+synchronizer and the node then waits for a low cycle. The master writes the
+Gaussian table and the settings over the ring while the hold bit is set, and
+then clears the hold bit. Windows may be offered at any time, and up to two
+are taken and kept until the hold bit is cleared.
 
 A core reset alone sets the hold bit again and returns the settings to their
 defaults, so the master must write the settings and then clear the hold bit.
 The table keeps its contents. The first result beat after the reset is the
 reset notice (all ones), and a result that the reset cut short is never
 completed, so the receiver drops an unfinished result when the notice
-arrives. Ring requests met during the reset are answered after it, against
-the default values.
+arrives. A ring request that meets the reset is performed after it, against
+the default values, even when the node has already refused its frame by
+time-out. The master must therefore not clear the hold bit while a core
+reset can come, because a clear that meets the reset would release the
+engine with the default settings.
 
 A ring reset alone leaves the core fitting with its settings and table. A
 request whose frame the reset cut may or may not have been performed, so the
-master repeats every request that got no acknowledge. A frame must not start
-in the first ``ring_clk`` cycle after the reset ends, because the node waits
-for ``ring_in_valid`` to be low for a cycle before it takes the next frame.
+master repeats every request that got no acknowledge.
 
 Power
 -----

@@ -64,9 +64,11 @@ after a core reset, a length error is reported with status 0x09 and a tag of
 zero, because the header it would carry may be a pixel beat of a window cut
 by the reset.
 
-The engine holds two windows: one being fitted and one arriving. It accepts
-a header only when a bank is free, and once a window has started it accepts
-every beat up to its ``tlast``.
+The engine holds up to two windows, each in a bank of its own, and a bank is
+freed when its window's result is handed to the output. ``s_axis_tready`` is
+high in every cycle in which a window is under way or a bank is free, from
+the cycle after the bank is freed, and low in every other cycle, leaving
+aside the cycles of a core reset.
 
 Results
 -------
@@ -111,24 +113,28 @@ Status
           and zero with every other code. Release 1.2 reads zero here.
   ======  ===================================================================
 
-For codes 1 and 2, beat 1 holds the starting background and an LL of +0. For
-codes 8 and 9, beat 1 is zero and the iteration count is zero.
+Bits 4 to 6 are zero with codes 1, 2, 8 and 9. For codes 1 and 2, beat 1
+holds the starting background and an LL of +0. For codes 8 and 9, beat 1 is
+zero and the iteration count is zero.
 
 The position clamp holds an emitter at +0 or 8.0 when the fit would move it
 out of the window. The edge flag therefore marks a result in which some
 emitter's true centre lies outside the window, and the processor must
-discard or refit that emitter, found by its x or y. The flag compares bit
-patterns. A value of -0 would not set it, but the clamp never gives one. An
-exact +0 or 8.0 that the fit reaches without the clamp sets the flag as well.
+discard or refit that emitter, found by its x or y. An emitter outside the
+window can be dropped instead, so a result without the flag can still come
+from a window with an emitter outside it. The flag compares bit patterns. A
+value of -0 would not set it, but the clamp never gives one. An exact +0 or
+8.0 that the fit reaches without the clamp sets the flag as well.
 
 Reset notice
 ~~~~~~~~~~~~
 
 After every core reset the first beat sent is a one-beat packet of all ones
-with ``tlast``. No result beat can be all ones, because bit 63 of a header
-is zero and the engine never produces the pattern 0xFFFFFFFF in a binary32
-field. A receiver discards any packet that ends with an all-ones beat: it is
-either the reset notice or a result that the reset cut short.
+with ``tlast``. No result beat can be all ones, because its upper half never
+is: bit 63 of a header is zero, LL and y are never 0xFFFFFFFF, and bits
+63:32 of an intensity beat are zero. A receiver discards any packet that
+ends with an all-ones beat: it is either the reset notice or a result that
+the reset cut short.
 
 Configuration ring
 ------------------
@@ -151,21 +157,21 @@ sends nothing for it.
   4-11  data, low byte first
   ====  =====================================================================
 
-Every node sends every frame on, exactly 24 ``ring_clk`` cycles after it
-arrived, byte for byte. A frame that arrives with a hop count above zero
-leaves with the count less one, and one with a negative count leaves
-unchanged. A frame that arrives with a count of zero is addressed to this
-node. The node acts on it, sends it on with a count of -1 (0xFF) so that no
-later node acts on it, and sets the acknowledge bit if it took the frame or
-clears it if it refused it. A read that is taken leaves with the register's
-value in bytes 4 to 11. A refused frame leaves its data unchanged. The
-master sends frames with the acknowledge clear and retries refused ones.
+Every node sends every frame on, byte for byte. A byte that the node samples
+at ``ring_clk`` edge S is sampled by the next node at edge S + 24. A frame
+that arrives with a hop count above zero leaves with the count less one, and
+one with a negative count leaves unchanged. A frame that arrives with a count
+of zero is addressed to this node. The node acts on it, sends it on with a
+count of -1 (0xFF) so that no later node acts on it, and sets the
+acknowledge bit if it took the frame or clears it if it refused it. A read
+that is taken leaves with the register's value in bytes 4 to 11. A refused
+frame leaves its data unchanged. The master sends frames with the
+acknowledge clear and retries refused ones.
 
 A node refuses a frame when the address is not in the register map, when a
-table access arrives while the engine is not idle, when the core is in reset,
-and when the core has not answered within 12 ``ring_clk`` cycles of the
-frame's end (it then answers no request until the core has answered the
-pending one).
+table access arrives while the engine is not idle, and when the core has not
+answered within 12 ``ring_clk`` cycles of the frame's end (it then answers no
+request until the core has answered the pending one).
 
 Registers
 ~~~~~~~~~
@@ -174,10 +180,10 @@ Registers
   address  name          reset     fields
   =======  ============  ========  ==========================================
   0x0000   CONTROL       0x1       [0] hold
-  0x0001   STATUS        0x0 in    [0] idle: hold is set and no fit is
-                         [2]       running (read); [1] the core holds a
-                                   window (read); [2] edge seen, write one
-                                   to clear (release 1.5, metal-only ECO)
+  0x0001   STATUS        0x0 in    [0] idle, see Hold and table access
+                         [2]       (read); [1] the core holds a window
+                                   (read); [2] edge seen, write one to
+                                   clear (release 1.5, metal-only ECO)
   0x0002   LIMITS        see       [7:0] iteration limit for one emitter,
                          right     [15:8] for two, [23:16] for three (10
                                    each); [25:24] maximum number of emitters
@@ -190,7 +196,11 @@ Registers
                          right     0x41200000); [63:32] background minimum
                                    in photons (0.25, 0x3E800000)
   0x0005   GAIN          0x3F800   [31:0] gain of an added emitter's
-                         000       starting intensity (1.0)
+                         000       starting intensity (1.0). The master sets
+                                   it to about 1/G_0^2 of the loaded table
+                                   (11 for a PSF width of 1.3 pixels),
+                                   because an added emitter starts at the
+                                   largest residual times the gain.
   0x1000-  TABLE         kept      the Gaussian table, word = address -
   0x10FF                           0x1000
   =======  ============  ========  ==========================================
@@ -203,14 +213,16 @@ Edge seen
 ~~~~~~~~~
 
 STATUS bit 2 tells polling software that at least one result with an
-emitter on the window's edge has left since it last looked, so that it need
-not parse every result. The bit is set once the header beat of a result whose
-status bit 7 is set has been taken on the result stream (``m_axis_tvalid``
-and ``m_axis_tready`` high), and stays set until a core reset or a STATUS
-write with data bit 2 set clears it. The reset notice and results with codes
-1, 2, 8 and 9 never set it. Reads have no side effect, because a read that
-the node refuses on its time-out may still be performed by the core. A write
-with bit 2 clear changes nothing, and a ring reset leaves the bit as it is.
+emitter on the window's edge has left since software last cleared the bit,
+so that it need not parse every result. The bit is set once the header beat
+of a result whose status bit 7 is set has been taken on the result stream
+(``m_axis_tvalid`` and ``m_axis_tready`` high), and stays set until a core
+reset or a STATUS write with data bit 2 set clears it. The reset notice and
+results with codes 1, 2, 8 and 9 never set it. Reads have no side effect,
+because a read that the node refuses on its time-out may still be performed
+by the core. Software therefore clears the bit before it scans the results.
+A write with bit 2 clear changes nothing, and a ring reset leaves the bit as
+it is.
 
 The core performs each register request in one ``clk`` cycle, its execute
 cycle: a read returns the values held in that cycle, and a write takes effect
@@ -223,12 +235,15 @@ release 1.5.
 Hold and table access
 ~~~~~~~~~~~~~~~~~~~~~
 
-While the hold bit is set, a fit in progress runs to its end and its result
-is sent, no new fit starts, and the input takes windows until both banks are
-full. The engine is idle when the hold bit is set and no fit is running.
-Table reads and writes are taken only while the engine is idle and refused
-otherwise. The hold bit is set by every core reset, so no fit starts until
-the master has restored the settings and clears it.
+While the hold bit is set, the window being fitted is finished with all its
+trials and its result is sent, and no other window starts, a length-error
+window included. The input takes windows until both banks are full. The
+engine is idle when the hold bit is set and no window is being fitted or
+waiting for the output to take its result, even while results that the
+output has taken have not yet left. Table reads and writes are taken only
+while the engine is idle and refused otherwise. The hold bit is set by every
+core reset, so no window starts until the master has restored the settings
+and clears it.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -254,22 +269,25 @@ describe the present design.
   ring read after a ring write      The node passes one request at a time to
                                     the core, so a read taken after a write
                                     returns the written value.
-  table write, hold bit clear       Refused, also when no fit runs, because the
-                                    engine is idle only under hold. The word
-                                    keeps its value, and the frame leaves with
-                                    the acknowledge clear and its data
-                                    unchanged.
+  table write, hold bit clear       Refused, also when no window is being
+                                    fitted, because the engine is idle only
+                                    under hold. The word keeps its value, and
+                                    the frame leaves with the acknowledge
+                                    clear and its data unchanged.
   table access, evaluator reads     They never meet, because table access is
                                     refused unless the engine is idle.
   window, both banks full           The header waits with ``s_axis_tready`` low
-                                    until a fit ends and frees its bank. The
-                                    beats of a window whose header was taken are
-                                    never held off, and no window is lost or
+                                    until a bank is freed. The beats of a
+                                    window whose header was taken are never
+                                    held off, and no window is lost or
                                     reordered.
-  result back-pressure              The sequencer stops before it starts the
-                                    next window, so results are never dropped.
-                                    The input then fills both banks and holds
-                                    ``s_axis_tready`` low.
+  result back-pressure              Results are never dropped. Behind a stalled
+                                    result the output can hold one more
+                                    result, the sequencer one more fitted
+                                    window and the input the other bank, so at
+                                    most four windows are taken whose results
+                                    have not left, and ``s_axis_tready`` then
+                                    stays low.
   core reset, stream ports          Both streams follow ``rst_n`` through its
                                     synchronizer. A beat can still move at the
                                     first three ``clk`` edges at which
@@ -301,9 +319,13 @@ describe the present design.
                                     dropped when the request falls, so a write
                                     can be performed although no acknowledge
                                     came back. The master's retry repeats it.
-  ring reset, then a frame          The node ignores a frame that starts before
-                                    ``ring_in_valid`` has been low for a cycle
-                                    after the reset, and nothing of it comes
+  ring reset, then a frame          The reset passes a two-flop synchronizer.
+                                    The first frame taken has its first byte
+                                    at the fourth ``ring_clk`` edge after
+                                    ``ring_rst_n`` rises or later, with
+                                    ``ring_in_valid`` low at an edge from the
+                                    third on before it. The node ignores an
+                                    earlier frame, and nothing of it comes
                                     back.
   ring reset, streams               Neither stream sees a ring reset, and the
                                     settings and the table keep their values.

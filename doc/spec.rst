@@ -149,10 +149,10 @@ raster order on a tie). The first emitter starts from:
               ``ge(I, floor) ? I : floor``
   ==========  ==============================================================
 
-An added emitter starts at the column and row of the largest residual of the
-last pass of the smaller model, with ``I = mul(residual, gain)`` raised to
-the floor in the same way. The other parameters are those of the smaller
-model.
+An added emitter becomes emitter m, after the m emitters of the smaller
+model, and starts at the column and row of the largest residual of the last
+pass of the smaller model, with ``I = mul(residual, gain)`` raised to the
+floor in the same way. The other parameters are those of the smaller model.
 
 Model selection
 ~~~~~~~~~~~~~~~
@@ -260,6 +260,9 @@ parameters always takes the same number of cycles. The budget for LANES = 4:
 With LANES = 3 a three-emitter pass alone takes 1,782 cycles and the bound is
 missed. LANES = 5 or 6 shortens it to 1,134 or 891 cycles.
 
+With the hold bit clear, a window that is complete when the previous result
+is handed to the output starts its fit within four cycles.
+
 Clocks, resets and modes
 ------------------------
 
@@ -282,12 +285,16 @@ asynchronous reset.
 A core reset alone drops the window being fitted and both banks, holds
 ``s_axis_tready`` and ``m_axis_tvalid`` low, and returns the configuration
 registers to their defaults, with the hold bit set. The Gaussian table keeps
-its contents. Ring frames that need the core are refused while it is in
-reset. After the reset the result stream first sends the reset notice.
+its contents. A ring request that meets a core reset is performed after it,
+against the reset values, even when the node has already refused its frame
+by time-out. After the reset the result stream first sends the reset notice.
 
-A ring reset alone clears the ring node and holds ``ring_out_valid`` low. The
-core goes on fitting with its configuration. After the reset the node ignores
-its input until ``ring_in_valid`` has been low for a cycle.
+A ring reset alone clears the ring node. The node can still send bytes at the
+first three ``ring_clk`` edges at which ``ring_rst_n`` is low, and sends none
+from the fourth. The core goes on fitting with its configuration. After the
+reset the node ignores its input until ``ring_in_valid`` is low at a
+``ring_clk`` edge from the third after ``ring_rst_n`` rises, so the first
+byte that it takes comes at the fourth edge or later.
 
 No port accepts a transfer while the logic behind it is in reset.
 
