@@ -27,10 +27,13 @@ RUN_PLUSARGS = {"quarter": ["+windows=0", "+watchdog_us=10000"]}
 SCOPE = "dut"
 MIN_ANNOTATED = 0.95
 
-# typical corner of the kit: TT, 0.7 V, 25 C
-CORNER = "TT"
+# The ratios are judged at the slow corner, where leakage is about ten times that at TT. The hand-off power
+# and the energy bound stay at the typical corner.
+CORNERS = {"SS": "0.63 V, 100 C", "TT": "0.7 V, 25 C"}
+RATIO_CORNER = "SS"
+HANDOFF_CORNER = "TT"
 LIBERTY_FAMILIES = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
-THRESHOLDS = {"L": "LVT", "SL": "SLVT"}
+THRESHOLDS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 MODEL_FAMILIES = ("AO", "INVBUF", "OA", "SIMPLE")
 
 KIT_CELL = re.compile(r"^(?P<base>[A-Za-z0-9]+)_ASAP7_75t_(?P<flavour>SL|L|R|SRAM)$")
@@ -181,20 +184,15 @@ def design_files(design_file, bench_top, cases):
     return design, bench, models
 
 
-def liberty_files(platform, macros):
+def liberty_files(platform, macros, corner):
     folder = os.path.join(platform, "lib/NLDM")
     files = []
     for family in LIBERTY_FAMILIES:
         for threshold in THRESHOLDS.values():
-            found = sorted(glob.glob(os.path.join(folder, f"asap7sc7p5t_{family}_{threshold}_{CORNER}_nldm_*.lib*")))
+            found = sorted(glob.glob(os.path.join(folder, f"asap7sc7p5t_{family}_{threshold}_{corner}_nldm_*.lib*")))
             if len(found) != 1:
-                raise Failure(f"expected one {family} {threshold} {CORNER} library in {folder}, found {len(found)}")
+                raise Failure(f"expected one {family} {threshold} {corner} library in {folder}, found {len(found)}")
             files += found
-    # the constraints' port driver is an RVT buffer
-    found = sorted(glob.glob(os.path.join(folder, f"asap7sc7p5t_INVBUF_RVT_{CORNER}_nldm_*.lib*")))
-    if len(found) != 1:
-        raise Failure(f"expected one INVBUF RVT {CORNER} library in {folder}, found {len(found)}")
-    files += found
     files += [need(os.path.join(folder, f"{macro}.lib"), f"Liberty of {macro}") for macro in macros]
     return files
 
@@ -517,9 +515,9 @@ def group_rows(text, what, log):
     return rows
 
 
-def power(out, test, netlist, saif, spef, liberty, nets, period_ps, timeout):
-    log = os.path.join(out, f"power_{test}.log")
-    instances_path = os.path.join(out, f"power_{test}_instances.rpt")
+def power(out, corner, test, netlist, saif, spef, liberty, nets, period_ps, timeout):
+    log = os.path.join(out, f"power_{corner}_{test}.log")
+    instances_path = os.path.join(out, f"power_{corner}_{test}_instances.rpt")
     for stale in (log, instances_path, instances_path + ".unannotated"):
         if os.path.exists(stale):
             os.remove(stale)
@@ -695,7 +693,7 @@ def main():
         print(f"design file {args.design}: clk {periods_ps['clk']:g} ps, ring_clk {periods_ps['ring_clk']:g} ps")
         print(f"bench top {bench.bench_top}, cases {bench.cases}")
         macros = list(design["macros"])
-        liberty = liberty_files(platform, macros)
+        liberty = {corner: liberty_files(platform, macros, corner) for corner in CORNERS}
         os.makedirs(args.out, exist_ok=True)
         netlist_copy = os.path.join(args.out, "netlist.v")
         netlist_digest = snapshot(netlist_path, netlist_copy)
@@ -711,7 +709,8 @@ def main():
             spef_digest = write_timer_spef(spef, timer_spef)
         print(f"netlist {netlist_path}: {len(netlist.cells)} cells, sha256 {netlist_digest}")
         print(f"parasitics {spef}: sha256 {spef_digest}" if spef else "parasitics: none, pin loads only")
-        print(f"corner {CORNER} (0.7 V, 25 C): " + ", ".join(os.path.basename(path) for path in liberty))
+        for corner, conditions in CORNERS.items():
+            print(f"corner {corner} ({conditions}): " + ", ".join(os.path.basename(path) for path in liberty[corner]))
         for test in RUNS:
             print(f"plusargs {test}: {' '.join(extra[test]) or 'none'}")
 
@@ -744,69 +743,86 @@ def main():
             activity[test] = target
             net_count = nets
 
-        with concurrent.futures.ThreadPoolExecutor(max_workers=min(jobs, len(RUNS))) as pool:
-            results = dict(zip(RUNS, pool.map(
-                lambda test: power(args.out, test, timer_netlist, activity[test], timer_spef, liberty, net_count,
-                                   periods_ps["clk"], args.timeout), RUNS)))
-        classes, units = breakdown(netlist, clocks, macros, results)
+        results = {}
+        classes = {}
+        units = {}
+        for corner in CORNERS:
+            with concurrent.futures.ThreadPoolExecutor(max_workers=min(jobs, len(RUNS))) as pool:
+                results[corner] = dict(zip(RUNS, pool.map(
+                    lambda test: power(args.out, corner, test, timer_netlist, activity[test], timer_spef,
+                                       liberty[corner], net_count, periods_ps["clk"], args.timeout), RUNS)))
+            classes[corner], units[corner] = breakdown(netlist, clocks, macros, results[corner])
     except (Failure, check_netlist.NetlistError, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
         print(f"power_ratio: {error}")
         print("FAIL power ratios: not measured")
         return 1
 
-    # figures
-    for test in RUNS:
-        result = results[test]
-        rows = {group: 1e3 * values[3] for group, values in result.rows.items()}
-        leakage = 1e3 * (result.rows["Total"][2] - result.rows["Macro"][2])
-        print(f"power {test}: standard cells {1e3 * result.standard:.4f} mW (sequential {rows['Sequential']:.4f}, "
-              f"combinational {rows['Combinational']:.4f}, clock {rows['Clock']:.4f}, leakage {leakage:.4f}), "
-              f"macros {rows['Macro']:.4f} mW not counted, {100 * result.share:.1f}% of pins annotated")
-    full = results["workload"].standard
-    default = results["workload"].default
-    if default:
-        vectorless = default["Total"][3] - default["Macro"][3] - default["Pad"][3]
-        print(f"full load from the timer's default activity: standard cells {1e3 * vectorless:.4f} mW"
-              + (f", simulated {100 * full / vectorless:.1f}% of it" if vectorless > 0 else ""))
-    class_rows = [(kind, {test: classes[test][kind] for test in RUNS}) for kind in CLASSES]
-    class_rows.append(("standard cells", {test: results[test].standard for test in RUNS}))
-    for line in table("breakdown (mW)", class_rows, RUNS, full):
-        print(line)
-    print(f"  {'macros, not counted':<22}" + "".join(f"{1e3 * classes[test]['macros']:>12.4f}" for test in RUNS))
-    ranked = sorted(units["workload"], key=lambda unit: -units["workload"][unit])
-    unit_rows = [(unit, {test: units[test][unit] for test in RUNS}) for unit in ranked]
-    for line in table("units (mW)", unit_rows, RUNS, full):
-        print(line)
+    # figures at each corner
+    for corner, conditions in CORNERS.items():
+        print(f"corner {corner} ({conditions})")
+        for test in RUNS:
+            result = results[corner][test]
+            rows = {group: 1e3 * values[3] for group, values in result.rows.items()}
+            leakage = 1e3 * (result.rows["Total"][2] - result.rows["Macro"][2])
+            print(f"power {corner} {test}: standard cells {1e3 * result.standard:.4f} mW "
+                  f"(sequential {rows['Sequential']:.4f}, combinational {rows['Combinational']:.4f}, "
+                  f"clock {rows['Clock']:.4f}, leakage {leakage:.4f}), macros {rows['Macro']:.4f} mW not counted, "
+                  f"{100 * result.share:.1f}% of pins annotated")
+            print(f"FIGURE {test}_{corner.lower()}_uw {1e6 * result.standard:.0f}")
+            print(f"FIGURE {test}_{corner.lower()}_leakage_uw {1e3 * leakage:.0f}")
+        full = results[corner]["workload"].standard
+        default = results[corner]["workload"].default
+        if default:
+            vectorless = default["Total"][3] - default["Macro"][3] - default["Pad"][3]
+            print(f"full load at {corner} from the timer's default activity: standard cells {1e3 * vectorless:.4f} mW"
+                  + (f", simulated {100 * full / vectorless:.1f}% of it" if vectorless > 0 else ""))
+        class_rows = [(kind, {test: classes[corner][test][kind] for test in RUNS}) for kind in CLASSES]
+        class_rows.append(("standard cells", {test: results[corner][test].standard for test in RUNS}))
+        for line in table(f"breakdown {corner} (mW)", class_rows, RUNS, full):
+            print(line)
+        print(f"  {'macros, not counted':<22}"
+              + "".join(f"{1e3 * classes[corner][test]['macros']:>12.4f}" for test in RUNS))
+        ranked = sorted(units[corner]["workload"], key=lambda unit: -units[corner]["workload"][unit])
+        unit_rows = [(unit, {test: units[corner][test][unit] for test in RUNS}) for unit in ranked]
+        for line in table(f"units {corner} (mW)", unit_rows, RUNS, full):
+            print(line)
 
     # the spare groups' own cells; the tree buffers that reach their flops stay with the clock tree
     for test in RUNS:
-        spare = units[test]["spares"]
+        spare = units[HANDOFF_CORNER][test]["spares"]
         print(f"FIGURE spares_{test}_mw {1e3 * spare:.4f}")
-        print(f"FIGURE spares_{test}_share_pct {100 * spare / results[test].standard:.3f}")
+        print(f"FIGURE spares_{test}_share_pct {100 * spare / results[HANDOFF_CORNER][test].standard:.3f}")
 
-    if full <= 0:
-        print("FAIL power ratios: no full-load power")
-        return 1
     verdict = 0
+    for corner in CORNERS:
+        if results[corner]["workload"].standard <= 0:
+            print(f"FAIL power ratios: no full-load power at {corner}")
+            verdict = 1
+    if verdict:
+        return verdict
 
-    # energy over the workload's window
+    # energy over the workload's window, at the hand-off corner
     span_ns = windows["workload"][1] - windows["workload"][0]
-    energy_nj = full * span_ns
+    energy_nj = results[HANDOFF_CORNER]["workload"].standard * span_ns
     print(f"FIGURE workload_span_ns {span_ns}")
     print(f"FIGURE workload_energy_nj {energy_nj:.1f}")
     if args.max_energy_nj is not None:
         if energy_nj <= args.max_energy_nj:
-            print(f"PASS workload energy {energy_nj:.1f} nJ within {args.max_energy_nj:g} nJ")
+            print(f"PASS workload energy {energy_nj:.1f} nJ within {args.max_energy_nj:g} nJ at {HANDOFF_CORNER}")
         else:
-            print(f"FAIL workload energy {energy_nj:.1f} nJ above {args.max_energy_nj:g} nJ")
+            print(f"FAIL workload energy {energy_nj:.1f} nJ above {args.max_energy_nj:g} nJ at {HANDOFF_CORNER}")
             verdict = 1
+
+    # ratios, judged at the slow corner and given at the typical one
     for test, limit in LIMITS_PCT.items():
-        ratio = 100.0 * results[test].standard / full
+        ratio = 100.0 * results[HANDOFF_CORNER][test].standard / results[HANDOFF_CORNER]["workload"].standard
+        print(f"FIGURE {test}_power_ratio_{HANDOFF_CORNER.lower()}_pct {ratio:.2f}")
+        ratio = 100.0 * results[RATIO_CORNER][test].standard / results[RATIO_CORNER]["workload"].standard
         print(f"FIGURE {test}_power_ratio_pct {ratio:.2f}")
         if ratio <= limit:
-            print(f"PASS {test} power ratio {ratio:.2f}% within {limit:g}%")
+            print(f"PASS {test} power ratio {ratio:.2f}% within {limit:g}% at {RATIO_CORNER}")
         else:
-            print(f"FAIL {test} power ratio {ratio:.2f}% above {limit:g}%")
+            print(f"FAIL {test} power ratio {ratio:.2f}% above {limit:g}% at {RATIO_CORNER}")
             verdict = 1
     return verdict
 
