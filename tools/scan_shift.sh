@@ -26,23 +26,22 @@ for model in tests/models/ICGx1_ASAP7_75t_L.sv tests/models/fakeram_256x64.sv te
 done
 
 # cell models
-# The kit ships RVT models only, so each is copied once for LVT and once for SLVT. The clock gate comes from
-# tests/models instead. The flops and latches get a 10 ps clock-to-output delay because every other model
-# runs in zero delay, and a flop behind a deeper clock tree would otherwise catch the bit its neighbour has
-# just launched.
+# The kit ships RVT models only, which are renamed for LVT and SLVT. The clock gate comes from tests/models
+# instead. The flops and latches get a 10 ps clock-to-output delay because every other model runs in zero
+# delay, and a flop behind a deeper clock tree would otherwise catch the bit its neighbour has just launched.
 mkdir -p "$out/cells"
 families=(AO INVBUF OA SEQ SIMPLE)
 for family in "${families[@]}"; do
   mapfile -t found < <(ls "$stdcell"/asap7sc7p5t_${family}_RVT_TT_*.v 2> /dev/null)
   [ "${#found[@]}" -eq 1 ] || fail "expected one $family model in $stdcell, found ${#found[@]}"
-  for flavour in L SL; do
+  for flavour in L SL R; do
     sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
       -e '/^module ICGx1_ASAP7_75t_L\b/,/^endmodule/d' \
       -e 's/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #0.01 (\2, \3);/' \
       "${found[0]}" > "$out/cells/${family}_$flavour.v"
   done
 done
-for flavour in L SL; do
+for flavour in L SL R; do
   sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$stdcell/empty.v" > "$out/cells/empty_$flavour.v"
 done
 grep -q '^\s*buf #0.01 (QN, int_fwire_IQN);' "$out/cells/SEQ_L.v" \
