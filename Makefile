@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: metal-source metal-synth metal-map metal-hints metal-proof prove-map metal-layout eco-synth eco-cone eco-layout eco-picture synth floorplan place stitch cts route eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-spares check-sdc unit bench gate-monitor picture clean FORCE
+.PHONY: metal-source metal-synth metal-map metal-hints metal-proof prove-map metal-layout eco-synth eco-cone eco-layout eco-picture synth floorplan place stitch cts route leakage eco final signoff views grade-views ci early equivalence equivalence-reference equivalence-layout check-floorplan check-spares check-sdc unit bench gate-monitor picture clean FORCE
 
 export FUNC_SDC := constraints/func.sdc
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
@@ -27,6 +27,7 @@ place: $(BUILD_DIR)/place/place.odb
 stitch: $(BUILD_DIR)/stitch/stitch.odb
 cts: $(BUILD_DIR)/cts/cts.odb
 route: $(BUILD_DIR)/route/route.odb
+leakage: $(BUILD_DIR)/leakage/leakage.odb
 eco: $(BUILD_DIR)/eco/eco.odb
 final: $(BUILD_DIR)/final/final.gds runs/layout.png runs/layout_spares.png
 
@@ -69,7 +70,8 @@ BACKEND_INPUTS := flow/backend.mk flow/backend.tcl flow/extract.tcl
 $(eval $(call layout_stage,stitch,$(BUILD_DIR)/place/place.odb $(BACKEND_INPUTS)))
 $(eval $(call layout_stage,cts,$(BUILD_DIR)/stitch/stitch.odb $(BACKEND_INPUTS) constraints/shift.sdc))
 $(eval $(call layout_stage,route,$(BUILD_DIR)/cts/cts.odb $(BACKEND_INPUTS)))
-$(eval $(call layout_stage,eco,$(BUILD_DIR)/route/route.odb $(BACKEND_INPUTS) constraints/shift.sdc))
+$(eval $(call layout_stage,leakage,$(BUILD_DIR)/route/route.odb $(BACKEND_INPUTS)))
+$(eval $(call layout_stage,eco,$(BUILD_DIR)/leakage/leakage.odb $(BACKEND_INPUTS) constraints/shift.sdc))
 $(eval $(call layout_stage,final,$(BUILD_DIR)/eco/eco.odb $(BACKEND_INPUTS)))
 
 # GDS
@@ -97,17 +99,17 @@ runs/layout_spares.png: $(BUILD_DIR)/final/final.gds scripts/mark_picture.py
 	python3 scripts/mark_picture.py --gds $(BUILD_DIR)/final/final.gds --def $(BUILD_DIR)/final/final.def \
 	    --cells spare_ --detail-cells spare_ring --out $@ --detail runs/layout_spares_ring.png
 
-# every spare cell of release 1.5 with its kind, place, clock and use, for the next metal-only change
-runs/spares.tsv: $(METAL_LAYOUT)/final.odb $(METAL_MAP)/used.tsv scripts/check_spares.py
-	python3 scripts/check_spares.py $(METAL_LAYOUT)/final.def --used $(METAL_MAP)/used.tsv --table $@ \
-	    > $(METAL_LAYOUT)/spares.log || { cat $(METAL_LAYOUT)/spares.log; exit 1; }
+# every spare cell with its kind, place, clock and use, for the next metal-only change
+runs/spares.tsv: $(BUILD_DIR)/final/final.odb scripts/check_spares.py
+	python3 scripts/check_spares.py $(BUILD_DIR)/final/final.def --table $@ \
+	    > $(BUILD_DIR)/final/spares.log || { cat $(BUILD_DIR)/final/spares.log; exit 1; }
 
 # sign-off of the final layout
-# Release 1.5 is release 1.4's layout with the metal-only ECO, signed off in both grades. Each grade's
-# configuration names its design file, whose first clock sets the period of the bench and of the power runs.
+# One layout serves both grades. Each grade's configuration names its design file, whose first clock sets
+# the period of the bench and of the power runs.
 GRADES := fennel_lfe fennel_lfe_1000
 METAL_GRADES := fennel_lfe_metal fennel_lfe_metal_1000
-SIGNOFF_GRADES ?= $(METAL_GRADES)
+SIGNOFF_GRADES ?= $(GRADES)
 # the design file that a grade's configuration names, for a shell loop over $$grade
 GRADE_DESIGN = sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$$grade.toml
 # standard-cell energy over the workload's window: release 1.1 drew 1,771 nJ, and either grade may take 10% more
@@ -115,23 +117,14 @@ MAX_ENERGY_NJ := 1948
 # SIGNOFF_FLAGS passes --record after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 # The own checks judge CHECK_LAYOUT, a folder with one netlist (.v), one DEF and one slow SPEF. Its netlist
-# must equal the RTL of the first design file once the scan chains are cut and each spare flop of
-# CHECK_REGISTER_MAP takes its register's name from CHECK_SYNTH, with the stages of CHECK_HINTS as hints.
-# Each NAME=FILE of CHECK_DESIGNS gives a design file and the name of its outputs, and the first also gives
-# the RTL of the four-state run. CHECK_USED lists the spares that the layout uses.
-CHECK_LAYOUT ?= $(METAL_LAYOUT)
-CHECK_REGISTER_MAP ?= $(METAL_MAP)/registers.tsv
-CHECK_SYNTH ?= $(METAL_SYNTH)
-CHECK_HINTS ?= $(METAL_HINTS)
-CHECK_USED ?= $(METAL_MAP)/used.tsv
+# must equal the RTL of the first design file once the scan chains are cut. Each NAME=FILE of CHECK_DESIGNS
+# gives a design file and the name of its outputs, and the first also gives the RTL of the four-state run.
+# The grades' power runs go side by side, four threads each.
+CHECK_LAYOUT ?= $(BUILD_DIR)/final
 CHECK_DESIGNS ?= $(foreach grade,$(SIGNOFF_GRADES),$(grade)=$(shell grade=$(grade); $(GRADE_DESIGN)))
-# the mask layers that a metal-only change may re-cut
-METAL_MASKS := M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6
 # Every check runs, and the target fails afterwards if any of them failed.
-signoff: $(BUILD_DIR)/final/final.gds runs/layout.png runs/layout_spares.png $(METAL_DIR)/release_1.4.checked \
-    $(METAL_LAYOUT)/final.gds runs/layout_metal.png runs/spares.tsv
+signoff: $(BUILD_DIR)/final/final.gds runs/layout.png runs/layout_spares.png runs/spares.tsv
 	status=0; \
-	sha256sum -c eco/release_1.4.sha256 || { echo "FAIL release 1.4's final layout was not rebuilt unchanged"; status=1; }; \
 	for grade in $(SIGNOFF_GRADES); do \
 	    signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-$$grade || status=1; \
 	done; \
@@ -143,26 +136,34 @@ signoff: $(BUILD_DIR)/final/final.gds runs/layout.png runs/layout_spares.png $(M
 	done; \
 	echo "own checks of $${layout[*]}"; \
 	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan/floorplan.def --placed $${layout[1]} || status=1; \
-	python3 scripts/check_spares.py $${layout[1]} --used $(CHECK_USED) --table $(dir $(CHECK_LAYOUT:/=))spares.tsv || status=1; \
-	python3 scripts/mask_diff.py --before $(BUILD_DIR)/final/final.gds --after $(CHECK_LAYOUT)/final.gds --top $(DESIGN) \
-	    --allow $(METAL_MASKS) || status=1; \
+	python3 scripts/check_spares.py $${layout[1]} || status=1; \
 	python3 scripts/check_gating.py $${layout[0]} || status=1; \
 	python3 scripts/check_vt.py $${layout[0]} || status=1; \
 	first=$(firstword $(CHECK_DESIGNS)); DESIGN_FILE=$${first#*=} tools/xstate.sh || status=1; \
 	tools/scan_shift.sh $${layout[0]} || status=1; \
 	work=$(dir $(CHECK_LAYOUT:/=))equivalence-layout; \
-	mkdir -p $$work && python3 scripts/register_map.py $${layout[0]} $$work/final_mapped.v --map $(CHECK_REGISTER_MAP) \
-	        --reference $(CHECK_SYNTH) \
-	    && python3 scripts/scan_cut.py $$work/final_mapped.v $$work/final_cut.v \
-	    && DESIGN_FILE=$${first#*=} HINT_STAGES=$(CHECK_HINTS) \
-	        $(call EQUIVALENCE,$$work/final_cut.v,$$work) || status=1; \
+	mkdir -p $$work && python3 scripts/scan_cut.py $${layout[0]} $$work/final_cut.v \
+	    && DESIGN_FILE=$${first#*=} $(call EQUIVALENCE,$$work/final_cut.v,$$work) || status=1; \
+	names=(); \
 	for entry in $(CHECK_DESIGNS); do \
 	    name=$$(basename $${entry%%=*} .json); \
 	    design=$${entry#*=}; \
 	    test -f "$$design" || { echo "FAIL $$name has no design file"; status=1; continue; }; \
+	    python3 scripts/power_ratio.py $${layout[0]} --spef $${layout[2]} --design $$design \
+	        --max-energy-nj $(MAX_ENERGY_NJ) --out build/power-$$name --jobs 4 > build/power-$$name.log 2>&1 & \
+	    names+=("$$name:$$!"); \
+	done; \
+	for entry in "$${names[@]}"; do \
+	    name=$${entry%%:*}; \
+	    wait $${entry#*:} || status=1; \
+	    echo "power of $$name"; \
+	    cat build/power-$$name.log; \
+	done; \
+	for entry in $(CHECK_DESIGNS); do \
+	    name=$$(basename $${entry%%=*} .json); \
+	    design=$${entry#*=}; \
+	    test -f "$$design" || continue; \
 	    echo "own checks of $$name ($$design)"; \
-	    python3 scripts/power_ratio.py $${layout[0]} --spef $${layout[2]} \
-	        --design $$design --max-energy-nj $(MAX_ENERGY_NJ) --out build/power-$$name --jobs 4 || status=1; \
 	    DESIGN_FILE=$$design GATE_OUT=build/gate_monitor-$$name tests/checks/gate_monitor.sh || status=1; \
 	    DESIGN_FILE=$$design SRAM_OUT=build/sram_activity-$$name tests/checks/sram_activity.sh || status=1; \
 	done; \
@@ -175,23 +176,23 @@ runs/layout_metal.png: $(METAL_LAYOUT)/final.gds scripts/mark_picture.py $(METAL
 	    --out $@ --detail runs/layout_metal_detail.png
 
 # hand-off views
-# Release 1.5's views come from the ECO'd layout. Each grade gets the full set in a folder of its own, from
-# the one layout and the grade's period. Each corner's Liberty is written in a session of its own, because
-# with several corners loaded the timing model takes the slow clock-to-output at every corner. The kit has
-# one set of extraction rules, so the three corners' SPEF files are equal in content.
+# Each grade gets the full set in a folder of its own, from the one layout and the grade's period. Each
+# corner's Liberty is written in a session of its own, because with several corners loaded the timing model
+# takes the slow clock-to-output at every corner. The kit has one set of extraction rules, so the three
+# corners' SPEF files are equal in content.
 VIEWS_ROOT := build/views
-VIEWS_DIR ?= $(VIEWS_ROOT)/$(DESIGN)_metal_1000
+VIEWS_DIR ?= $(VIEWS_ROOT)/$(DESIGN)_1000
 VIEW_CORNERS := slow typical fast
 # outline, pins and macro placement of release 1.1, which every release keeps
 OUTLINE := flow/outline.tsv
-views: $(METAL_LAYOUT)/final.gds
+views: $(BUILD_DIR)/final/final.gds
 	rm -rf $(VIEWS_ROOT)
-	for grade in $(METAL_GRADES); do \
+	for grade in $(GRADES); do \
 	    design=$$($(GRADE_DESIGN)); \
 	    period=$$(python3 -c 'import json, sys; print(round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"]))' "$$design"); \
 	    echo "views of $$grade at $$period ps"; \
-	    $(MAKE) --no-print-directory grade-views VIEWS_DIR=$(VIEWS_ROOT)/$$grade CORE_PERIOD_PS=$$period BUILD_DIR=$(METAL_DIR); \
-	    python3 scripts/check_lef.py --lef $(VIEWS_ROOT)/$$grade/$(DESIGN).lef --def $(METAL_LAYOUT)/final.def \
+	    $(MAKE) --no-print-directory grade-views VIEWS_DIR=$(VIEWS_ROOT)/$$grade CORE_PERIOD_PS=$$period; \
+	    python3 scripts/check_lef.py --lef $(VIEWS_ROOT)/$$grade/$(DESIGN).lef --def $(BUILD_DIR)/final/final.def \
 	        --reference $(OUTLINE); \
 	done
 
@@ -291,7 +292,9 @@ $(ECO_DIR)/layout.png: $(ECO_LAYOUT)/final.gds scripts/mark_picture.py
 	    --out $@ --detail $(ECO_DIR)/layout_cone.png
 
 # metal-only ECO
-# Release 1.5 is release 1.4's routed layout with the edge-seen bit built from its spare cells. The locked
+# Release 1.5 is release 1.4's routed layout with the edge-seen bit built from its spare cells. Neither make
+# signoff nor CI builds it. Its targets start with a hash check of release 1.4's final layout, which make
+# final builds up to commit 217bf72 and, with the leakage stage, no longer builds. The locked
 # rtl/, tb/, tests/cases/ and model/ stay as they are; the change's sources are a copy under build/ with
 # the patches of eco/ applied, the RTL patch first.
 METAL_SOURCE := $(METAL_DIR)/source
@@ -406,11 +409,20 @@ $(METAL_LAYOUT)/final.gds: $(METAL_LAYOUT)/final.odb flow/stream.py
 	$(call stream_gds,$(METAL_LAYOUT)/final.def)
 
 # checks
+# The grades' early runs go side by side, half the threads each, and each log is shown when both are done.
 early: $(BUILD_DIR)/place/place.odb
+	runs=(); \
 	for grade in $(GRADES); do \
-	    signoff run signoff/$$grade.toml -j $(THREADS) --early $(BUILD_DIR)/place/place.def \
-	        --out build/signoff-early-$$grade || exit 1; \
-	done
+	    signoff run signoff/$$grade.toml -j $$(( $(THREADS) / 2 )) --early $(BUILD_DIR)/place/place.def \
+	        --out build/signoff-early-$$grade > build/signoff-early-$$grade.log 2>&1 & \
+	    runs+=("$$grade:$$!"); \
+	done; \
+	status=0; \
+	for entry in "$${runs[@]}"; do \
+	    wait $${entry#*:} || status=1; \
+	    cat build/signoff-early-$${entry%%:*}.log; \
+	done; \
+	exit $$status
 
 equivalence: $(BUILD_DIR)/place/place.odb
 	$(call EQUIVALENCE,$(BUILD_DIR)/place/place.v,$(BUILD_DIR)/equivalence)
@@ -438,16 +450,15 @@ unit:
 	tests/unit/run.sh
 
 # Coverage, mutants and the planted faults do not depend on the period, so the faster grade runs its bench
-# alone. Only the metal configurations' RTL and bench can change.
-bench: metal-source
-	signoff run signoff/$(DESIGN)_metal.toml -j $(THREADS) --only lock,design,bench,coverage,mutants,faults --out build/signoff-bench
-	signoff run signoff/$(DESIGN)_metal_1000.toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench-1000
+# alone.
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants,faults --out build/signoff-bench
+	signoff run signoff/$(DESIGN)_1000.toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench-1000
 
 gate-monitor:
 	tests/checks/gate_monitor.sh
 
-# The mapping step's proof needs release 1.4's routed layout, which takes most of the run.
-ci: bench gate-monitor metal-proof check-floorplan check-spares
+ci: bench gate-monitor place equivalence early check-floorplan check-spares
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff-* build/power-* build/gate_monitor-* build/sram_activity-* $(VIEWS_ROOT)

@@ -33,10 +33,23 @@ export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 export ROUTE_SIGNAL_LAYERS := M2-M7
 export ROUTE_ADJUSTMENT := 0.2
 export ROUTE_LAYER_ADJUSTMENTS :=
-export FILL_CELLS := $(foreach vt,$(VT_TAGS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+fill_cells = $(foreach vt,$(1),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+export FILL_CELLS := $(call fill_cells,L SL)
+
+# leakage
+# After the route, a cell whose worst setup slack exceeds a pass's threshold (ps) moves one threshold up
+# (SLVT to LVT, LVT to RVT), and each path that then falls under a floor takes its swaps back. The logic
+# passes leave the registers alone. The setup floor holds 20 ps of the 1,000 MHz grade's period in hand for
+# the sign-off's extraction.
+export LEAKAGE_THRESHOLDS := 400 300 200 150 100 70 50
+export LEAKAGE_LOGIC_THRESHOLDS := 50 40 30
+export LEAKAGE_SETUP_FLOOR := 20
+export LEAKAGE_HOLD_FLOOR := 3
 
 # eco
+# The fill is placed again after the leakage stage, and a gap between RVT cells takes RVT fill.
 export ECO_HOLD_MARGIN := 3
+export ECO_FILL_CELLS := $(call fill_cells,L SL R)
 
 # views
 export TYPICAL_LIBS := $(call lib_set,TT)

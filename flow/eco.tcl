@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/backend.tcl
 set ::clock_tree_built 1
-open_stage route
+open_stage leakage
 run_hook routed_timing
 clock_tree_wires
 
@@ -11,15 +11,15 @@ file mkdir $folder
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # parasitics of the routed wires
-extract_routed $build_dir/route/route.def $folder/route.spef
-read_parasitics $folder/route.spef
+extract_routed $build_dir/leakage/leakage.def $folder/leakage.spef
+read_parasitics $folder/leakage.spef
 
 # shift constraints alone
 # Read over the functional constraints, as the earlier stages do, the shift constraints inherit the
 # functional exceptions between the clocks and from the reset ports. Read as a mode of their own, they
 # replace the functional set. The parasitics are read again afterwards, as the sign-off does.
 read_sdc -mode shift constraints/shift.sdc
-read_parasitics $folder/route.spef
+read_parasitics $folder/leakage.spef
 report_to $stage shift_hold_before {report_checks -path_delay min -corner fast -group_path_count 10 -digits 1}
 set before [timing_figures]
 
@@ -33,7 +33,7 @@ check_placement
 global_route -end_incremental
 detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer [lindex [split $::env(ROUTE_SIGNAL_LAYERS) -] 0] \
     -top_routing_layer [lindex [split $::env(ROUTE_SIGNAL_LAYERS) -] 1] -verbose 1
-filler_placement $::env(FILL_CELLS)
+filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement
 run_hook eco

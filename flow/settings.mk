@@ -13,25 +13,28 @@ export CORE_PERIOD_PS := $(shell python3 -c 'import json, sys; print(round(1000 
 # libraries
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
-VT_TAGS := L SL
+VT_TAGS := L SL R
 lib_set = $(foreach vt,$(VT_TAGS),\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 export SLOW_LIBS := $(call lib_set,SS)
 export FAST_LIBS := $(call lib_set,FF)
 export MACROS := fakeram_256x64 fakeregfile_32x46 fakeram7_128x64
 export MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# The layout's database takes the RVT cells only in the leakage stage. With their LEF read from the
+# floorplan on, the placement's repair chose other sizes and buffered scan_en through an inverter pair.
+export RVT_LEF := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 export MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
-# The RVT buffers are read only for the port driver of the constraints. Flops are held to DFFHQN, whose
-# scan twins are SDFH, and the kit's narrowest cells stay out to ease routing. Synthesis also leaves the
-# scan flops to the swap after the floorplan.
+# RVT cells enter only in the leakage stage, which moves cells with slack to a higher threshold, and as the
+# port driver of the constraints. Flops are held to DFFHQN, whose scan twins are SDFH, and the kit's
+# narrowest cells stay out to ease routing. Synthesis also leaves the scan flops to the swap after the
+# floorplan.
 export DONT_USE_CELLS := *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
 export SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) SDF*
 

@@ -13,7 +13,15 @@ foreach library [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
 # technology and cells
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
+    if {$lef ne $::env(RVT_LEF)} {
+        read_lef $lef
+    }
+}
+
+proc read_rvt_cells {} {
+    if {[[ord::get_db] findMaster INVx1_ASAP7_75t_R] eq "NULL"} {
+        read_lef -library $::env(RVT_LEF)
+    }
 }
 
 proc open_stage {stage} {
