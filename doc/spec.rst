@@ -178,10 +178,11 @@ A trial that is not kept also ends the sequence.
 The result reports the kept model. From release 1.3 its status carries the
 edge flag (bit 7, see :doc:`interface`) when the code is 0 and the x or y of
 a kept emitter is +0 or 8.0, where the position clamp holds an emitter whose
-true centre lies outside the window. From release 1.5, a metal-only ECO,
-STATUS bit 2 (edge seen) records that the header of such a result has been
-taken on the result stream, until a core reset or a STATUS write with bit 2
-set clears it (see :doc:`interface` for the cycles).
+true centre lies outside the window. In release 1.5, a metal-only ECO on
+release 1.4's layout that is not released, STATUS bit 2 (edge seen) records
+that the header of such a result has been taken on the result stream, until a
+core reset or a STATUS write with bit 2 set clears it (see :doc:`interface`
+for the cycles). Releases 1.4 and 1.6 read zero in that bit.
 
 Units
 -----
@@ -348,8 +349,30 @@ run on the free clock.
 
 An idle engine (clock running, no windows) draws at most 15% of the full-load
 standard-cell power, and one at a quarter of the sustained window rate at
-most 40%. LVT is the base threshold and SLVT is used only on paths that need
-it, at most 32% of cells.
+most 40%, both at SS, 0.63 V, 100 C. There the kit's cells leak about eight
+times as much as at TT while their switching power falls by about a fifth, so
+leakage decides the idle ratio. Synthesis and the stages up to the route use
+LVT as the base threshold and SLVT only on paths that need it, at most 32% of
+cells.
+
+After the route, the leakage stage moves every cell that has the slack for it
+to a higher threshold: SLVT to LVT and LVT to RVT, which leaks about a
+seventh of LVT. The cells of each threshold have the same footprint and pins,
+so no cell moves and no wire changes. A cell moves in a pass when its worst
+setup slack at SS exceeds the pass's threshold, from 400 ps down to 50 ps, and
+every path that then falls below the floors takes the swaps along it back.
+The setup floor is 20 ps at the 1,000 MHz grade's period, so that the sign-off
+keeps a margin over its own extraction, and the hold floor is 3 ps at FF.
+Three more passes, at 50, 40 and 30 ps, move logic cells alone, because a
+register that changes threshold loads its clock net differently and moves
+the clock's arrival at its neighbours, and a path that misses for that reason
+holds no swap to take back. A pass that leaves a path below a floor all the
+same is taken back whole and ends the passes. The clock tree's buffers and gates keep their
+threshold, so that the skew that the tree builder balanced stays, and so do
+the spares, kept for metal-only changes, and the cells that synthesis marked
+dont_touch. The ECO stage then places the fill again, with RVT fill between
+RVT cells, and mends the hold misses under the shift constraints, because an
+RVT scan flop needs more hold time at its scan input.
 
 Floorplan
 ---------
@@ -521,7 +544,9 @@ Metal-only ECO
 
 Release 1.5 adds the edge-seen bit to release 1.4's routed layout in metal
 alone: every cell, fill cell and place stays, and the new logic is built from
-spares that release 1.4 left for it.
+spares that release 1.4 left for it. It is not released. Its targets need
+release 1.4's layout, which the flow builds up to commit 217bf72, before the
+leakage stage, and neither ``make signoff`` nor CI runs them.
 
 Two registers on the free ``clk`` hold the bit. ``edge_offered`` in
 ``res_out`` is 1 in the cycle after one in which the output register held
