@@ -12,17 +12,21 @@ were reviewed from a written plan of them in the same way (PW-1 to PW-6), and
 so was the plan of the 1,000 MHz grade of release 1.2 (SG-1 to SG-5). The
 edge flag ECO of release 1.3 was reviewed from its written plan as well (EC-1
 to EC-5), and so were the spare-cell layout of release 1.4 (SP-1 to SP-5)
-and the metal-only ECO of release 1.5 (MO-1 to MO-4).
+and the metal-only ECO of release 1.5 (MO-1 to MO-4). One case (LK-1) came
+from measuring the power ratios at the requirements' corner after release
+1.4, and the leakage stage of release 1.6 answers it.
 
 Bench runs are those of ``tb/fennel_lfe_tb.sv``, selected by ``+test=NAME``.
 For the EC rows they were those of release 1.3's patched copy, whose patches
 now stand in the sources, and for the MO rows those of release 1.5's patched
 copy under ``build/fennel_lfe_metal/source``. MO-1's pre-route proof
 passes (``make metal-proof``, with release 1.4's stages and the change as
-hints). Its two bad inputs in ``tests/checks/run.sh``, the map's phase
+hints). Its two bad inputs in ``tests/checks/metal_proof.sh``, the map's phase
 inverted and the read path's inverter left out, each fail the step: the
 checker ended without an answer on both (exit 2) and named no difference,
-where the correct netlist was proved equal in about a minute.
+where the correct netlist was proved equal in about a minute. The MO rows'
+proof and cases need release 1.4's layout, which the flow builds up to
+commit 217bf72.
 
   =====  ==============================================  ========  ===============================================  ================================
   id     failing case                                    severity  fix                                              covered by
@@ -198,8 +202,8 @@ where the correct netlist was proved equal in about a minute.
          the register after the RTL, and left unpaired             resynthesized patched RTL names it, is proved    the own equivalence of the final
          each becomes a free input, so the next state              equal to the patched RTL before any route, and   netlist with the map, and the
          of ``core_rdata_q[2]`` differs on a correct               the final netlist again by the own check         proof seen to fail in
-         ECO                                                                                                        ``tests/checks/run.sh`` with the
-                                                                                                                    map's phase inverted
+         ECO                                                                                                        ``tests/checks/metal_proof.sh``
+                                                                                                                    with the map's phase inverted
   MO-2   A header stalled with the skid register full    high      The header is marked from the beat count and     bench ``edge_seen``: headers
          is not marked. The count runs one or two beats            the skid register together: a count of 1 with    stalled one and several cycles,
          ahead of the output register, so a mark from a            it empty, or 2 with it full                      also with the skid register
@@ -215,4 +219,9 @@ where the correct netlist was proved equal in about a minute.
          reset. A spare flop has no reset pin, so a                reset in their D logic, and the interface lists  core reset with an edge header
          header taken at the reset's edge sets the bit             the meeting: a header taken at the edge where    taken at its last moving edge
          again after a one-cycle reset                             the reset acts does not set the bit
+  LK-1   The power ratios were judged at TT, while the   high      The ratios are judged at SS. After the route,    ``power_ratio.py`` at SS in
+         requirements give every target at SS, 0.63 V,             the leakage stage moves each cell with setup     ``make signoff``, both grades,
+         100 C. There leakage is 8.5 times that at TT,             slack one threshold up (SLVT to LVT, LVT to      its full-rate bad input at SS
+         and release 1.4 idles at 21.73% of full load              RVT), keeping 20 ps of setup at 1,000 MHz and
+         at 900 MHz (20.31% at 1,000 MHz)                          3 ps of hold at FF
   =====  ==============================================  ========  ===============================================  ================================

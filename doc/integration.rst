@@ -241,13 +241,11 @@ discard or refit it (see :doc:`interface`). Release 1.2 reads zero there. No
 other field, cycle or beat changes, so software that ignores bit 7 sees
 release 1.3 and later as release 1.2.
 
-Release 1.5, a metal-only ECO that is not yet released, adds STATUS bit 2
-(edge seen): it is set once the header of a result with bit 7 has been
-taken on the result stream, and cleared by a core reset or by writing 1 to
-it. Software that polls it need not parse every result to find one on the
-edge. Earlier releases read zero there and ignore the write. The ports,
-results and cycles are those of release 1.4. ``make views`` builds release
-1.5's views (run r028), which are not yet released.
+Release 1.5, a metal-only ECO on release 1.4's layout that is not
+released, adds STATUS bit 2 (edge seen): it is set once the header of a
+result with bit 7 has been taken on the result stream, and cleared by a core
+reset or by writing 1 to it. Release 1.6 is a new layout of release 1.4's RTL
+and reads zero there, as release 1.4 does, and ignores the write.
 
 Spare cells
 -----------
@@ -264,12 +262,10 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the routed database into
-``build/views/GRADE``, one folder for each grade, ``fennel_lfe_metal_1000``
-and ``fennel_lfe_metal``. They are release 1.5's views, from the ECO'd
-layout in ``build/fennel_lfe_metal/final``, with release 1.2's outline, pins
-and macros; release 1.4's views came from ``build/fennel_lfe/final`` in the
-same way (run r026). The GDS, LEF, netlist and SPEF
-are the same in both. The
+``build/views/GRADE``, one folder for each grade, ``fennel_lfe_1000`` and
+``fennel_lfe``, from the layout in ``build/fennel_lfe/final``, with release
+1.2's outline, pins and macros. The GDS, LEF, netlist and SPEF are the same
+in both. The
 timing models and constraints differ in the core period, and with it in the
 bound of the configuration handshake and of the reset inputs, nine tenths of
 a period. The timing views come in three corners, built from the kit's

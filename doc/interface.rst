@@ -183,7 +183,8 @@ Registers
   0x0001   STATUS        0x0 in    [0] idle, see Hold and table access
                          [2]       (read); [1] the core holds a window
                                    (read); [2] edge seen, write one to
-                                   clear (release 1.5, metal-only ECO)
+                                   clear (release 1.5 only; zero in 1.4
+                                   and 1.6)
   0x0002   LIMITS        see       [7:0] iteration limit for one emitter,
                          right     [15:8] for two, [23:16] for three (10
                                    each); [25:24] maximum number of emitters
@@ -230,7 +231,7 @@ at the edge that ends it. A header taken at ``clk`` edge E (the beat moves at
 E) sets the bit at edge E + 1. A read whose execute cycle begins at E + 1 or
 later returns it set, and one whose execute cycle begins at E or earlier does
 not. The bit was added to release 1.4's layout as a metal-only ECO, in
-release 1.5.
+release 1.5, which is not released. Releases 1.4 and 1.6 read zero in it.
 
 Hold and table access
 ~~~~~~~~~~~~~~~~~~~~~
