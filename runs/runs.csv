@@ -26,3 +26,5 @@ r025,2026-12-24,91c12b0,signoff,31.1,0.0,7.6,0,0,17867
 r026,2026-12-24,8435ba1,release,31.1,0.0,7.6,0,0,17867
 r027,2026-12-24,afb168e,metal,31.1,0.0,7.6,0,0,17867
 r028,2026-12-24,39e3adf,metal-signoff-900,142.1,0.0,7.6,0,0,17867
+r029,2026-12-25,a9737e3,power-ss,31.1,0.0,7.6,0,0,17867
+r030,2026-12-25,29957af,signoff,20.0,0.0,7.1,0,0,17855
