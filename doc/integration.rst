@@ -9,7 +9,7 @@ Pin order
 
 The pin order is frozen with the RTL. Signal pins are on M5, 24 nm wide, and
 the positions below are the pin centres from the die's lower left corner in
-the routed layouts of runs r010, r015, r020, r023 and r025, which place them alike (the
+the routed layouts of runs r010, r015, r020, r023, r025 and r030, which place them alike (the
 outline check of ``make views`` holds every pin to release 1.1's). The stream
 pins follow the stream switch's port list from west to east along the north
 edge (y = 136.476 um), at a pitch of 1.536 um inside each bus.
@@ -77,7 +77,7 @@ In operation ``scan_en`` and ``test_mode`` must be tied to 0. In scan shift
 both are 1 and both clocks run at 100 MHz. ``test_mode`` holds every SRAM's
 enables low, so the memories keep their contents through scan tests.
 
-The layout of release 1.4 (run r025) has eight scan chains, ``scan_in[c]`` to
+The layouts of releases 1.4 and 1.6 (runs r025 and r030) have eight scan chains, ``scan_in[c]`` to
 ``scan_out[c]``, of 2,314 or 2,315 flops, 18,514 in all: the 18,440 functional
 flops and the 74 spare flops. Each flop inverts, so a chain of odd length
 returns its input inverted. Chain 7 starts with the 525 flops of the
@@ -87,9 +87,9 @@ a lockup latch on ``ring_clk``, so ``scan_in[7]`` is timed against
 both clocks at 100 MHz with their rising edges together, because shift is
 timed with the two clocks as one synchronous pair, with setup and hold. The
 lockup latch opens on the falling edge and holds the bit for about half a
-period, which gives the path into the first core flop +4,916.3 ps of setup
-and +4,899.5 ps of hold at SS, and +4,939.3 ps and +4,942.4 ps at FF (flow,
-run r025). Every clock gate takes
+period, which gives the path into the first core flop +4,875.5 ps of setup
+and +4,923.0 ps of hold at SS, and +4,927.9 ps and +4,951.4 ps at FF (flow,
+run r030). Every clock gate takes
 ``scan_en`` on its test enable, so all flops shift. The SRAMs are not in any
 chain, and no chain ends on a synchronizer's first stage.
 
@@ -128,30 +128,46 @@ the TT corner (0.7 V, 25 C), each from its Liberty and the activity of a
 gate-level run of the routed netlist with its parasitics. The bench's runs
 give the activity: the workload for full load, 20 us with no windows for
 idle, and windows at a quarter of the sustained rate for quarter load. The
-figures are from ``scripts/power_ratio.py`` in run r025, on release 1.4's
+figures are from ``scripts/power_ratio.py`` in run r030, on release 1.6's
 layout, at each grade's clock. The SRAMs have a typical Liberty only, so their
 figures are estimates.
 
   ==============================  ============  ==========  ==========  ============  ==========  ==========
-  load                            standard      share of    SRAMs,      standard      share of    SRAMs,
+  load, TT                        standard      share of    SRAMs,      standard      share of    SRAMs,
                                   cells,        full load   1,000 MHz   cells,        full load   900 MHz
                                   1,000 MHz                             900 MHz
   ==============================  ============  ==========  ==========  ============  ==========  ==========
-  full load (workload)            12.50 mW      100%        12.08 mW    11.27 mW      100%        10.97 mW
-  quarter load                    3.84 mW       30.69%      3.79 mW     3.47 mW       30.81%      3.52 mW
-  idle, clock running             0.91 mW       7.30%       1.03 mW     0.84 mW       7.49%       1.03 mW
+  full load (workload)            12.00 mW      100%        12.08 mW    10.81 mW      100%        10.97 mW
+  quarter load                    3.63 mW       30.30%      3.79 mW     3.28 mW       30.36%      3.52 mW
+  idle, clock running             0.80 mW       6.65%       1.03 mW     0.73 mW       6.76%       1.03 mW
   ==============================  ============  ==========  ==========  ============  ==========  ==========
 
-The workload's standard-cell energy is 1,815.5 nJ at 1,000 MHz and 1,818.4 nJ
-at 900 MHz. The spare cells draw 0.090 mW at 1,000 MHz and 0.081 mW at 900 MHz in
-every run, because only their flops switch, on the free clock. That is
-9.85% and 9.59% of the idle power, and it is the main part of the rise
-in the idle share from release 1.3's 6.37% and 6.58%. The SRAMs do the same
-work a window at either clock, so their power scales with the clock.
+The specification's bounds on the idle and quarter-load shares hold at SS,
+0.63 V, 100 C, where the same runs give the shares below. There the cells
+leak about eight times as much as at TT, and leakage is most of the idle
+power. Release 1.4, without the leakage stage, drew 2.32 mW at idle at SS,
+21.73% of full load at 900 MHz (run r029).
 
-The sign-off's power check gives 36.6 mW for the block at full load on the
-same workload at 1,000 MHz and 34.3 mW at 900 MHz (run r025). Its instance
-tables hold 12.52 mW and 11.29 mW of standard cells and 12.10 mW and 10.99 mW
+  ==============================  ============  ==========  ============  ==========
+  load, SS                        standard      share of    standard      share of
+                                  cells,        full load   cells,        full load
+                                  1,000 MHz                 900 MHz
+  ==============================  ============  ==========  ============  ==========
+  full load (workload)            10.29 mW      100%        9.32 mW       100%
+  quarter load                    3.56 mW       34.59%      3.27 mW       35.10%
+  idle, clock running             1.41 mW       13.68%      1.35 mW       14.51%
+  leakage at idle                 0.85 mW       8.22%       0.85 mW       9.07%
+  ==============================  ============  ==========  ============  ==========
+
+The workload's standard-cell energy at TT is 1,742.2 nJ at 1,000 MHz and
+1,743.7 nJ at 900 MHz. The spare cells draw 0.090 mW at 1,000 MHz and
+0.081 mW at 900 MHz at TT in every run, because only their flops switch, on
+the free clock. The SRAMs do the same work a window at either clock, so their
+power scales with the clock.
+
+The sign-off's power check gives 36.1 mW for the block at full load on the
+same workload at 1,000 MHz and 33.8 mW at 900 MHz (run r030). Its instance
+tables hold 12.01 mW and 10.82 mW of standard cells and 12.10 mW and 10.99 mW
 of SRAMs, which agree with the table above within 0.2%. Each total is 12.0
 mW above its instance table, because the sign-off adds to each macro's Liberty
 power the requirements' full-load assumption for the IR budget, 1.5 mW a
@@ -334,7 +350,7 @@ The block's own port figures are taken without common-path credit, because
 the outside register that a port clock stands for shares no buffer of the
 block's tree with the launching register. A plain timer with the shipped SDC,
 netlist and SPEF then gives every port the block's slack within 3.2 ps in
-either grade (run r026).
+either grade (runs r026 and r030).
 
 On release 1.1's layout the sign-off read the outputs better than these
 figures by 62 ps at SS for

@@ -7,8 +7,8 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/checks/views
-# the 1,000 MHz grade's views of release 1.5, which make views writes
-views=${VIEWS:-$root/build/views/fennel_lfe_metal_1000}
+# the 1,000 MHz grade's views, which make views writes
+views=${VIEWS:-$root/build/views/fennel_lfe_1000}
 design=fennel_lfe
 cd "$root"
 wrong=0
