@@ -136,17 +136,13 @@ proc path_insts {path} {
     return [lsort -unique $names]
 }
 
-# every path under the floor takes back the swaps along it, until none does
-proc mend {side corner floor} {
+# Each call of the finder names the cells to take back, until a call finds none whose swap is left.
+proc take_back_until_settled {finder} {
     set total 0
     while {1} {
         set taken 0
-        set paths [find_timing_paths -path_delay $side -corner $corner -slack_max $floor \
-            -group_path_count 5000 -endpoint_path_count 1]
-        foreach path $paths {
-            foreach name [path_insts $path] {
-                incr taken [take_back $name]
-            }
+        foreach name [uplevel #0 $finder] {
+            incr taken [take_back $name]
         }
         incr total $taken
         if {$taken == 0} {
@@ -155,31 +151,36 @@ proc mend {side corner floor} {
     }
 }
 
-# a swapped driver of a net over its slew or capacitance limit goes back
-proc mend_limits {} {
-    set total 0
-    while {1} {
-        set taken 0
-        set text [capture {report_check_types -max_slew -max_capacitance -violators}]
-        foreach line [split $text \n] {
-            if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-                continue
-            }
-            set pin [get_pins -quiet $pin_name]
-            if {$pin eq ""} {
-                continue
-            }
-            set net [get_nets -quiet -of_objects $pin]
-            foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-                incr taken [take_back [db_name [get_cells -of_objects $driver]]]
-            }
-            incr taken [take_back [db_name [get_cells -of_objects $pin]]]
-        }
-        incr total $taken
-        if {$taken == 0} {
-            return $total
-        }
+# the cells of every path under the floor
+proc missing_path_insts {side corner floor} {
+    set names {}
+    set paths [find_timing_paths -path_delay $side -corner $corner -slack_max $floor \
+        -group_path_count 5000 -endpoint_path_count 1]
+    foreach path $paths {
+        lappend names {*}[path_insts $path]
     }
+    return $names
+}
+
+# the driver and the cell of every pin over its slew or capacitance limit
+proc limit_violator_insts {} {
+    set names {}
+    set text [capture {report_check_types -max_slew -max_capacitance -violators}]
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            lappend names [db_name [get_cells -of_objects $driver]]
+        }
+        lappend names [db_name [get_cells -of_objects $pin]]
+    }
+    return $names
 }
 
 # passes
@@ -203,9 +204,9 @@ proc run_pass {threshold registers} {
             dict set pass [$inst getName] $master_name
         }
     }
-    set back [mend max slow $::setup_floor]
-    incr back [mend min fast $::hold_floor]
-    incr back [mend_limits]
+    set back [take_back_until_settled [list missing_path_insts max slow $::setup_floor]]
+    incr back [take_back_until_settled [list missing_path_insts min fast $::hold_floor]]
+    incr back [take_back_until_settled limit_violator_insts]
     set setup [worst_slack -max -corner slow]
     set hold [worst_slack -min -corner fast]
     puts "leakage: threshold $threshold ps, registers $registers, [dict size $pass] moved, $back taken back,\
